@@ -38,6 +38,8 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 888.8
 # the twiddle ROMs and the register delay lines are inferred as memories, and become gates and flops
 export SYNTH_MEMORY_MAX_BITS   = 32768
+# register arrays become one register per word before memory inference, so flops keep their slot names
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_arrays.tcl
 
 # floorplan
 export CORE_UTILIZATION    = 54

@@ -17,7 +17,8 @@ module ulfe_bfp (
   logic [6:0]   stage_shift;
   logic [2:0]   stage_exponent;
   logic [215:0] stream;
-  logic [223:0] out_data_n;
+  logic [223:8] out_data_n;
+  logic [2:0]   out_exponent_n;
 
   // exponent search over the 24 values
   always_comb begin
@@ -83,13 +84,14 @@ module ulfe_bfp (
 
   // the output holds until the next result, so a caller can wait for a write slot
   // it is stored inverted, so that the flops' inverted outputs drive the port directly
+  // the exponent byte's bits 7:3 are zero by the U-plane format, so they are no register
   always_ff @(posedge out_clk) begin
-    out_data_n[7:0] <= ~{5'd0, stage_exponent};
+    out_exponent_n <= ~stage_exponent;
     for (int k = 1; k < 28; k++) begin
       out_data_n[8*k +: 8] <= ~stream[223-8*k -: 8];
     end
   end
 
-  assign out_data = ~out_data_n;
+  assign out_data = {~out_data_n, 5'd0, ~out_exponent_n};
 
 endmodule

@@ -46,7 +46,7 @@ module ulfe_packer (
   logic         pending_clock;
 
   logic [63:0]  beat_data;
-  logic [7:0]   beat_keep;
+  logic [3:0]   beat_keep;
   logic         beat_last;
   logic         out_free;
   logic         out_load;
@@ -55,10 +55,10 @@ module ulfe_packer (
   logic         spare_clock;
   logic         spare_valid;
   logic [63:0]  out_data;
-  logic [7:0]   out_keep;
+  logic [3:0]   out_keep;
   logic         out_last;
   logic [63:0]  spare_data;
-  logic [7:0]   spare_keep;
+  logic [3:0]   spare_keep;
   logic         spare_last;
 
   // pending bytes, unit 0 goes out next
@@ -156,10 +156,10 @@ module ulfe_packer (
 
   always_comb begin
     case (units)
-      5'd1:    beat_keep = 8'h03;
-      5'd2:    beat_keep = 8'h0F;
-      5'd3:    beat_keep = 8'h3F;
-      default: beat_keep = 8'hFF;
+      5'd1:    beat_keep = 4'h1;
+      5'd2:    beat_keep = 4'h3;
+      5'd3:    beat_keep = 4'h7;
+      default: beat_keep = 4'hF;
     endcase
   end
 
@@ -216,7 +216,8 @@ module ulfe_packer (
   end
 
   assign m_axis_tdata = ~out_data;
-  assign m_axis_tkeep = ~out_keep;
+  // bytes come in 16-bit units, so each keep bit covers a pair of bytes
+  assign m_axis_tkeep = ~{{2{out_keep[3]}}, {2{out_keep[2]}}, {2{out_keep[1]}}, {2{out_keep[0]}}};
   assign m_axis_tlast = ~out_last;
 
   always_ff @(posedge spare_clock) begin

@@ -129,6 +129,8 @@ module ulfe_reorder (
   logic [LANES-1:0] pending_next;
   logic [8:0]       lane_prb [LANES];
   logic [LANES-1:0] comp_select;
+  logic [LANES-1:1] comp_select_upper;
+  logic [LANES-1:0] select_next;
   logic [LANES-1:0] comp_grant;
   logic             comp_req;
   logic [215:0]     comp_stream;
@@ -148,6 +150,7 @@ module ulfe_reorder (
   logic       read_pending;
   logic [1:0] read_bank;
   logic [7:0] read_addr;
+  logic [6:0] read_row;
   logic       read_issue;
 
   // banks
@@ -322,9 +325,12 @@ module ulfe_reorder (
   always_ff @(posedge clk) begin
     if (rd_ack) begin
       read_bank <= (rd_src == 2'd0) ? prb_bank(rd_prb) : rd_prb[1:0];
-      read_addr <= (rd_src == 2'd0) ? {1'b1, rd_prb[8:2]} : {4'b1101, rd_src[1], rd_buf, rd_prb[3:2]};
+      read_row  <= (rd_src == 2'd0) ? rd_prb[8:2] : {3'b101, rd_src[1], rd_buf, rd_prb[3:2]};
     end
   end
+
+  // section reads always address the upper half of a bank
+  assign read_addr = {1'b1, read_row};
 
   // bank ports
   always_comb begin
@@ -596,16 +602,20 @@ module ulfe_reorder (
 
   // compressed writes, lowest lane first, with the choice registered ahead of the data mux
   assign pending_next = (pending | holds_d) & ~comp_grant;
+  assign select_next  = pending_next & -pending_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending     <= '0;
-      comp_select <= '0;
+      pending           <= '0;
+      comp_select_upper <= '0;
     end else begin
-      pending     <= pending_next;
-      comp_select <= pending_next & -pending_next;
+      pending           <= pending_next;
+      comp_select_upper <= select_next[LANES-1:1];
     end
   end
+
+  // the lowest lane is chosen whenever it is pending, so its select is the pending bit itself
+  assign comp_select = {comp_select_upper, pending[0]};
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
