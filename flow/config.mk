@@ -53,6 +53,10 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/slices.tcl
+# variant sp: the write-side slices of the delay lines leave one flop width free behind each flop
+ifeq ($(FLOW_VARIANT),sp)
+export SLICE_WRITE_GAP     = 1
+endif
 
 # placement
 # scan chains are stitched by location right after global placement
@@ -63,6 +67,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_slices.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT BUFx12 tree under a BUFx24 root: against the tool's own choice of buffers, the longest
+# insertion fell from 648 to 586 ps and the skew from 176 to 137 ps at the slow corner, and hold
+# repair needed 11,872 buffers instead of 13,414 (run 5, variant ct3 against base)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
@@ -70,5 +78,8 @@ export HOLD_SLACK_MARGIN      = 10
 # routing: signals on M2 to M7 (M1 holds the cells' pins), the grid on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# global routing hands what overflow is left after 20 rounds to the detailed router, which
+# sees the full track capacity; the router's own last rounds cost two minutes each
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 # the flow's metric reports re-time the whole design at every stage
 export SKIP_REPORT_METRICS = 1

@@ -139,9 +139,27 @@ foreach {inst mouth} [list $dl0 20 $dl1 20 $ss0 8 $ss1 8 $ss2 8 $ss3 8 $prach_ws
     set x1 [expr {[$box xMin] / double($dbu) - $halo}]
     set x0 [expr {max($x1 - $mouth, $core_x0)}]
   }
-  set blockage [odb::dbBlockage_create $block \
-    [expr {round($x0 * $dbu)}] [$box yMin] [expr {round($x1 * $dbu)}] [$box yMax]]
-  $blockage setSoft
+  # with gaps in the write-side slices (SLICE_WRITE_GAP), the rows of the delay lines' write
+  # data pins stay open, so that the write multiplexers can be placed among their flops
+  set spans [list [list [$box yMin] [$box yMax]]]
+  if {[info exists ::env(SLICE_WRITE_GAP)] && $::env(SLICE_WRITE_GAP) > 0 && $inst in [list $dl0 $dl1]} {
+    set low {}
+    set high {}
+    foreach iterm [$inst getITerms] {
+      if {[string match {wd_in*} [[$iterm getMTerm] getName]]} {
+        set pin [$iterm getBBox]
+        set low [expr {$low eq {} ? [$pin yMin] : min($low, [$pin yMin])}]
+        set high [expr {$high eq {} ? [$pin yMax] : max($high, [$pin yMax])}]
+      }
+    }
+    set spans [list [list [$box yMin] $low] [list $high [$box yMax]]]
+  }
+  foreach span $spans {
+    lassign $span y0 y1
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x0 * $dbu)}] $y0 [expr {round($x1 * $dbu)}] $y1]
+    $blockage setSoft
+  }
 }
 
 # pins

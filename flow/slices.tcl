@@ -200,6 +200,13 @@ foreach {register wrapper bus} $slice_registers {
     }
   }
 
+  # write-side slices may leave free sites behind each flop (SLICE_WRITE_GAP, in flop
+  # widths), so that the write multiplexers can sit between their flops and the pins
+  set gap 0.0
+  if {$bus eq "wd_in" && [info exists ::env(SLICE_WRITE_GAP)]} {
+    set gap $::env(SLICE_WRITE_GAP)
+  }
+
   set count [llength $flops]
   set pins [llength $pin_rows]
   for {set i 0} {$i < $count} {incr i} {
@@ -230,7 +237,8 @@ foreach {register wrapper bus} $slice_registers {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     dict lappend taken $y [list $x [expr {$x + $width}]]
-    dict set front $y [expr {$step > 0 ? $x + $width : $x}]
+    set room [expr {round($gap * $width / double($site_width)) * $site_width}]
+    dict set front $y [expr {$step > 0 ? $x + $width + $room : $x - $room}]
     puts $record [list [$inst getName] $x $y $orient]
     incr placed
   }
