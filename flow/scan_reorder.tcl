@@ -2,13 +2,19 @@
 # hold repair, so that most shift paths see no skew; leaves follow the placement order and a
 # synchronizer's second stage stays right behind its first
 set block [ord::get_db_block]
+# the stitched order is kept beside the reordered one, so that the tree stage can be run
+# again from the same placement and reorders the same chains
 set chain_file $::env(RESULTS_DIR)/scan_chains.txt
-if {![file exists $chain_file]} {
-  error "scan_reorder: $chain_file is missing"
+set stitched_file $::env(RESULTS_DIR)/scan_chains.stitched.txt
+if {![file exists $stitched_file]} {
+  if {![file exists $chain_file]} {
+    error "scan_reorder: $chain_file is missing"
+  }
+  file copy $chain_file $stitched_file
 }
 
 set chains {}
-set handle [open $chain_file r]
+set handle [open $stitched_file r]
 while {[gets $handle line] >= 0} {
   if {![regexp {^chain ([0-9]+) (\S+) ([0-9]+): (.*)$} $line -> index domain count names]} {
     error "scan_reorder: unreadable line in $chain_file"

@@ -157,6 +157,8 @@ set scan_mode [[$block findBTerm scan_mode] getNet]
 if {$scan_mode eq "NULL"} {
   error "scan_stitch: scan_mode drives nothing"
 }
+# a new stitch makes the order that the tree stage keeps (scan_reorder.tcl) stale
+file delete -force $::env(RESULTS_DIR)/scan_chains.stitched.txt
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set stitched 0
 set index 0
