@@ -1,5 +1,6 @@
 FLOW_HOME    ?= /opt/orfs/flow
-FLOW_VARIANT ?= base
+# sp: the flow with spaced write-side slices (flow/config.mk); base: slices packed from the SRAM edge
+FLOW_VARIANT ?= sp
 NUM_CORES    := 8
 WORK_HOME    := $(CURDIR)/build/flow
 RESULTS      := $(WORK_HOME)/results/asap7/ulfe/$(FLOW_VARIANT)
@@ -83,7 +84,7 @@ power-sources:
 # project's own checks of what it does not measure
 .PHONY: signoff
 signoff: finish views
-	tools/run_signoff.sh
+	FLOW_VARIANT=$(FLOW_VARIANT) tools/run_signoff.sh
 
 # layout checks, on the routed database unless LAYOUT_ODB names another
 LAYOUT_ODB  ?= $(RESULTS)/6_final.odb

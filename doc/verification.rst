@@ -637,6 +637,29 @@ domains are in reset. The other crossing toggles (``config_toggle``, ``handover_
 not reach a control output in this idle check, but a gate-level run that writes registers
 before any toggle has settled would show them. They are listed as open.
 
+RTL comparison
+~~~~~~~~~~~~~~
+
+Sign-off's ``rtl`` check compares the final netlist with the RTL register by register. On
+the clock tree database of run 4 it failed with no real difference behind it (run 4 record),
+and commit e8b2de7 changed synthesis and the RTL so that the two sides pair:
+
+- ``flow/synth_arrays.tcl`` maps register arrays (delay lines, ``lane_prb``) to one register
+  per word before Yosys infers memories, so their flops keep the array slot's name instead of
+  a bit of a packed wide word.
+- ``ulfe_packer`` holds ``tkeep`` as one bit per 16-bit unit, since the bytes of a unit are
+  always kept together; synthesis had merged the equal pairs.
+- ``ulfe_reorder`` takes the lowest lane's select from its pending bit, which synthesis had
+  merged with it, and holds section read addresses as a 7-bit row under a constant top bit.
+- ``ulfe_bfp`` drives bits 7:3 of the exponent byte as constant zero, where unreset
+  registers loaded with the same value on every result stood before; the check starts
+  unreset registers at zero, and the random runs never reach those loads.
+
+The bench and the four-state reset check passed on this RTL. The ``rtl`` check passed on the
+floorplan database of run 5 (scan flops swapped in, before placement), with 2 of 85,993
+compare points resting on random cycles; its result on the routed database is in the run 5
+record.
+
 Layout checks
 -------------
 

@@ -53,7 +53,10 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/slices.tcl
-# variant sp: the write-side slices of the delay lines leave one flop width free behind each flop
+# variant sp, the project's layout: the write-side slices of the delay lines leave one flop
+# width free behind each flop. Packed from the SRAM edge (variant base), the 1,560 write-side
+# flops of u_dl1 sat about 11.5 a row on the rows of its write-data pins, and global routing
+# overflowed there; with the gap it converged with no overflow (run 5)
 ifeq ($(FLOW_VARIANT),sp)
 export SLICE_WRITE_GAP     = 1
 endif

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "base"
+variant = "sp"
 
 [files]
 synth = "build/flow/results/asap7/ulfe/$variant/1_synth.v"

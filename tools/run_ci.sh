@@ -18,7 +18,7 @@ step() {
 step "model self-test" python3 tests/test_model.py
 step "lock, design, bench, mutants" signoff run signoff/ulfe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci
 step "flow through global placement" make ci-flow
-step "early sign-off on the placed database" signoff run signoff/ulfe.toml --early build/flow/results/asap7/ulfe/base/3_3_place_gp.odb -j 4
+step "early sign-off on the placed database" signoff run signoff/ulfe.toml --early build/flow/results/asap7/ulfe/sp/3_3_place_gp.odb -j 4
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -2,7 +2,8 @@
 # the full sign-off of the routed macro: the command itself, then the project's own checks
 # of what it does not measure; each step runs even if an earlier one failed
 cd "$(dirname "$0")/.."
-results=build/flow/results/asap7/ulfe/base
+variant=${FLOW_VARIANT:-sp}
+results=build/flow/results/asap7/ulfe/$variant
 passed=0
 failed=0
 
@@ -17,14 +18,14 @@ step() {
   fi
 }
 
-step "signoff, every check" signoff run signoff/ulfe.toml -j 8
-step "scan shift on the routed netlist" tools/scan_shift/run.sh $results/6_final.v
+step "signoff, every check" signoff run signoff/ulfe.toml -D variant=$variant -j 8
+step "scan shift on the routed netlist" tools/scan_shift/run.sh --chains $results/scan_chains.txt $results/6_final.v
 step "four-state reset on the RTL" tools/xcheck/run.sh rtl
 step "four-state reset on the routed netlist" tools/xcheck/run.sh $results/6_final.v
-step "clock insertion and skew at both corners" make --no-print-directory check-clock-tree
-step "outline, aspect and utilization" make --no-print-directory check-outline
-step "threshold voltage share" make --no-print-directory check-vt-share
-step "slices on the final database" make --no-print-directory check-slices
+step "clock insertion and skew at both corners" make --no-print-directory FLOW_VARIANT=$variant check-clock-tree
+step "outline, aspect and utilization" make --no-print-directory FLOW_VARIANT=$variant check-outline
+step "threshold voltage share" make --no-print-directory FLOW_VARIANT=$variant check-vt-share
+step "slices on the final database" make --no-print-directory FLOW_VARIANT=$variant check-slices
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

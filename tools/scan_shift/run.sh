@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 tool=$root/tools/scan_shift
-results=$root/build/flow/results/asap7/ulfe/base
+results=$root/build/flow/results/asap7/ulfe/${FLOW_VARIANT:-sp}
 chains=$results/scan_chains.txt
 out=$root/build/simcheck/scan_shift
 netlist=$results/6_final.v
