@@ -109,3 +109,22 @@ check-clock-tree:
 		$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_clock_tree.tcl RUN_LOG_NAME_STEM=check_clock_tree_$$corner \
 			CORNERS=$$corner CHECKED_ODB=$(LAYOUT_ODB) CHECKED_SPEF=$(LAYOUT_SPEF) || status=1; \
 	done; exit $$status
+
+# ECO on the routed database of FLOW_VARIANT: repairs what sign-off timing finds, with the
+# parasitics of a sign-off run (ECO_SPEF_DIR), into variant ECO_VARIANT, then the final report
+# and GDS there. The sign-off configuration takes it with -D variant=$(ECO_VARIANT).
+ECO_VARIANT      ?= $(FLOW_VARIANT)_eco
+ECO_SPEF_DIR     ?= build/signoff/ulfe/parasitics
+ECO_SETUP_MARGIN ?= 2
+ECO_HOLD_MARGIN  ?= 5
+ECO_RESULTS      := $(WORK_HOME)/results/asap7/ulfe/$(ECO_VARIANT)
+
+.PHONY: eco
+eco:
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_synth.v $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+		ECO_ODB=$(RESULTS)/6_final.odb ECO_SPEF_SLOW=$(CURDIR)/$(ECO_SPEF_DIR)/slow.spef \
+		ECO_SPEF_FAST=$(CURDIR)/$(ECO_SPEF_DIR)/fast.spef \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

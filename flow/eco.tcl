@@ -1,0 +1,85 @@
+# ECO stage on the routed database: repairs the setup and hold misses that sign-off timing
+# still finds, with sign-off's own parasitics for each corner, and routes the change.
+# Run through the flow (make eco): it reads ECO_ODB and the SPEF of each corner, and writes
+# 6_1_fill.odb and 6_1_fill.sdc of the ECO variant, from which the flow's final report and
+# GDS steps run as usual.
+foreach setting {ECO_ODB ECO_SPEF_SLOW ECO_SPEF_FAST RESULTS_DIR ULFE_SDC CORNERS} {
+  if {![info exists ::env($setting)] || $::env($setting) eq ""} {
+    utl::error FLW 781 "$setting is not set: run the ECO through the flow (make eco)."
+  }
+}
+if {$::env(CORNERS) ne "slow fast"} {
+  utl::error FLW 782 "the ECO repairs both corners at once, not '$::env(CORNERS)'."
+}
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_ODB)
+source $::env(LAYER_PARASITICS_FILE)
+set ::clock_tree_built 1
+read_sdc $::env(ULFE_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+puts "eco: before repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# only new and resized cells move: the rest is locked around legalisation
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] new or resized cells"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets of the changed cells lose their wires and are routed again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
