@@ -28,9 +28,11 @@ place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(RESULTS)/3_place.odb
 
-# clock tree, routing, fill, final report and GDS
+# clock tree, then routing, fill, final report and GDS at ROUTE_CORES threads
+ROUTE_CORES := 14
 finish: place
-	$(ORFS) finish
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # hand-off views: GDS, LEF, netlist, SPEF and SDC, then Liberty one corner a session
 views:

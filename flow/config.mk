@@ -83,6 +83,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # global routing hands what overflow is left after 20 rounds to the detailed router, which
 # sees the full track capacity; the router's own last rounds cost two minutes each
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_grt.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 # the flow's metric reports re-time the whole design at every stage
 export SKIP_REPORT_METRICS = 1

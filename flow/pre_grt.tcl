@@ -1,0 +1,11 @@
+# Global routing capacity by layer, set here and not in the platform's FASTROUTE_TCL so that
+# the placer does not read it. Run 5 (variant sp, the platform's flat 0.25) routed globally
+# with M2 at 37% and M3 at 36% of their capacity against 2 to 21% on M4 to M7, and detailed
+# routing then took 63 minutes for its first pass at eight threads and left 46,593
+# violations, 67% of them on M2 (end-of-line keep-out, shorts, spacing). Less of M2 and M3
+# is given to global routing, and more of the upper layers, so that the detailed router
+# finds room on M2 for pin access.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
