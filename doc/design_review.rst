@@ -86,14 +86,15 @@ document.
        8,000 um2.
      - medium
      - The core and band widths come from the first synthesis.
-     - first synthesis cell count and the floorplan check
+     - first synthesis cell count and the floorplan check; run 5 (``sp``): the floorplan
+       check passes on the placed database
    * - R10
      - One source point per bump at a 50 um pitch gives about 2.1% static drop.
      - medium
      - Each bump is given as four source points on the strap under its 16 um pad
        (``tools/power_sources.tcl``). Strap widths and pitch come from an early IR run.
      - early IR in run 4 (19.1% at an overestimated 1.03 W, about 1.1% scaled to the planned
-       60 mW); sign-off ``ir`` not run yet
+       60 mW); sign-off ``ir`` not run yet (no routed database after run 5)
    * - R11
      - With burst-spaced symbols and back-pressure, the bank holding symbol n's sections is
        also needed for symbol n+2's phase factor.
@@ -112,13 +113,16 @@ document.
        port registers must lie within 44 ps of the mean.
      - low
      - The tree balances port registers to a tighter target.
-     - sign-off ``clocks`` (not run yet; no routed database)
+     - not built: the tree builder has no per-group target, and the port registers are not
+       yet balanced by hand; sign-off ``clocks`` not run (no routed database after run 5)
    * - R14
      - Five hold buffers on each of the SRAMs' 1,879 inputs would add about 9,000 cells.
      - low
      - SRAM clock pins are taken off before the tree and hung on the nearest register leaf.
      - run 4: 0 to 5 hold buffers in front of the 1,878 macro inputs after the tree (flow's
-       estimate); sign-off fast-corner hold not run yet
+       estimate); run 5 (``sp``): no hold buffer drives a macro input after the tree's hold
+       repair (flow's estimate, placement parasitics); sign-off fast-corner hold not run yet,
+       since detailed routing has not finished
    * - C1
      - Headers 10, 11 and 12 are queued and the strobe of 11 comes early. Symbol 11 is
        dropped before its header is used, so 12 meets header 11, and every later symbol

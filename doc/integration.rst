@@ -4,7 +4,8 @@ Integration notes
 The SoC places four instances of ``ulfe``, one per carrier and polarization. Each is a flat
 hard macro with its supply on M9 straps and its signal pins on the edges named below. The
 hand-off views (GDS, LEF, netlist, SPEF, SDC and Liberty at the slow and fast corners) are
-not built yet. Until then the outline below is the placed one and can still change.
+not built yet, because detailed routing has not finished. Until then the outline below is
+the one of the global route database of run 5 and can still change.
 
 Outline and pins
 ----------------
@@ -16,7 +17,8 @@ Outline and pins
    * - item
      - value
    * - core
-     - 322 x 254 um at 54% utilization (placed, commit 9cb6de5)
+     - die 289.9 x 229.4 um, core 287.8 x 227.1 um; 54.1% utilization at the floorplan and
+       59.6% after global routing (run 5, variant ``sp``)
    * - west edge
      - ``fe_*`` from the abutting front end, ``core_rst_n``, and ``core_clk`` at the south-west
        corner, where the SoC's clock spine ends

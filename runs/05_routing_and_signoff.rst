@@ -114,6 +114,63 @@ Repair at global route parasitics left setup at +0.8 ps and inserted 802 hold bu
 the 10 ps hold margin. The stage took 31 minutes, 16 of them in pin access. Commit 53f3ccd made
 ``sp`` the project's variant.
 
-ROUTING_SECTION
+Detailed routing
+----------------
 
-SIGNOFF_SECTION
+The first detailed route of ``sp`` (commit 53f3ccd, eight threads) spent 25 minutes in pin
+access and 63 minutes in its first pass, at up to 45 GB, and ended that pass with 46,593
+violations, two thirds of them on M2::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    470      0    200      0     16      0
+   EOL                  0      0   2400      0    465      0    178      0     11      0      2
+   Metal Spacing      210      0   1034      0   2328      0    255      0    156      0      5
+   Recheck             54      0   9768      0   5955      0   1051      0    123      0     21
+   Short                0      2   4161    188   1044     37    284     38    173      5     23
+   eolKeepOut           0      0  13545      0   1444      0    844      0     90      0      6
+   [INFO DRT-0267] cpu time = 08:00:37, elapsed time = 01:03:03, memory = 43313.38 (MB), peak = 45000.24 (MB)
+   Total wire length = 968231 um.
+
+The second pass had reached 20% after 15 minutes, slower than the first, and the run was
+stopped: at that pace the router would not have finished within a working session. A
+60 GB swap file on the build disk was added while it ran, since memory had reached 42 GB of
+47; no page was swapped out. Global routing had left M2 and M3 at 37% and 36% of their
+capacity and the layers above at 2 to 21%, so commit 84e7c59 gives global routing less of M2
+and M3 and more of M4 to M7 (``flow/pre_grt.tcl``), and routes at 14 threads.
+
+ROUTING2_SECTION
+
+Sign-off and the project's checks so far
+----------------------------------------
+
+No routed database exists yet, so ``signoff run`` in full, the hand-off views and the checks
+that need a layout with wires (routing, antenna, drc, lvs, ir, parasitics, slack, clocks,
+electrical, gatesim) were not run in run 5. What was run on the ``sp`` databases:
+
+``signoff run`` with ``--only size,structure,equiv,rtl,crossings`` on the clock tree database
+(a copy of the configuration pointing ``files.odb`` at ``4_cts.odb``), three jobs::
+
+   PASS  size         2 of 2 items passed, 157 s
+   PASS  structure    7 of 7 items passed, 166 s
+   PASS  equiv        6 of 6 items passed, 382 s
+   PASS  crossings    9 of 9 items passed, 448 s
+   PASS  rtl          7 of 7 items passed, 1486 s
+           note: not a full proof: 2 of 85993 compare points rest on 20000 random cycles
+           (u_section.u_walk.complete[1], u_section.u_walk.payload[0])
+
+The scan shift simulation on the clock tree database (``tools/scan_shift/run.sh``)::
+
+   scan_shift: 27909 scan flops traced on 16 chains
+   scan_shift: traced chains equal the stitcher list .../sp/scan_chains.txt
+   scan_shift: 16 of 16 chains shift correctly over 2087 cycles
+   SCAN SHIFT PASS
+
+The outline, threshold voltage and slice checks on the global route database::
+
+   core       1.026     1.080   287.820   227.070     65355.3   1.268
+   5_1_grt.odb               20505.5      18443.4        234.9    59.6%
+   SLVT share 26.7% of cells, within 32%.
+   Slice flops on their sites: 3300
+
+The landing check (``.ci/run``) passed on a clean clone of commit 53f3ccd with an empty HOME
+(``ci: 4 passed, 0 failed``).

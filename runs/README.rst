@@ -3,7 +3,8 @@ Runs
 
 Each row is one run of the flow from the committed files named. Timing is the flow's own
 estimate in ``func`` with placement parasitics: at the slow corner with ideal clocks up to
-run 3, and over both corners after the clock tree and hold repair from run 4. Areas are
+run 3, over both corners after the clock tree and hold repair in run 4, and after global
+routing and its repair, with global route parasitics, in run 5. Areas are
 standard cells without macros (the eight macros add 18,443 um2).
 
 .. list-table::
@@ -55,3 +56,12 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 303 (fp2) and 128 (fp3) after 25 extra iterations
      - not routed
      - 6,848 hold buffers, 1,296 of them at scan inputs
+   * - 5
+     - e8b2de7 to 84e7c59 (``sp``)
+     - global routing; detailed routing started
+     - +1.5
+     - 0
+     - met
+     - 0
+     - first pass of the first attempt: 46,593
+     - 109,532 cells synthesized; 122,463 after global routing, 20,506 um2
