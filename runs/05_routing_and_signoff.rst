@@ -138,7 +138,41 @@ stopped: at that pace the router would not have finished within a working sessio
 capacity and the layers above at 2 to 21%, so commit 84e7c59 gives global routing less of M2
 and M3 and more of M4 to M7 (``flow/pre_grt.tcl``), and routes at 14 threads.
 
-ROUTING2_SECTION
+With those adjustments (commit 84e7c59, 14 threads from global routing on), global routing
+again converged with no overflow, after seven extra iterations, and moved a third of M2's
+demand to M4 to M7::
+
+   M2              566378        272948           48.19%             0 /  0 /  0
+   M3             1129110        480667           42.57%             0 /  0 /  0
+   M4             1272642        373391           29.34%             0 /  0 /  0
+   M5             1609295        275616           17.13%             0 /  0 /  0
+   M6             1232911        212296           17.22%             0 /  0 /  0
+   M7             1325752         49167            3.71%             0 /  0 /  0
+   Total          7136088       1664085           23.32%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1194313 um
+
+Repair at global route parasitics then left setup at +1.5 ps and hold above zero (9.7 ps
+against the 10 ps margin, no buffer added). The first pass of detailed routing took 43
+minutes at 14 threads and ended with 36,751 violations, against 46,593 before, still most
+on M2::
+
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0      0      0    424      0    376      0     31      0
+   EOL                  0      0   1406      0    177      0    163      0     17      0      4
+   Metal Spacing      231      0    706      0   1547      0    336      0    213      0     21
+   Recheck             48      0   8663      0   5386      0   1217      0    274      0     44
+   Short                0      1   2038     77    408     31    300     63    407     11     66
+   eolKeepOut           0      0  10494      0    555      0    805      0    171      0     12
+   [INFO DRT-0267] cpu time = 08:57:05, elapsed time = 00:42:52, memory = 43746.57 (MB), peak = 46854.40 (MB)
+   Total wire length = 961812 um.
+
+The second pass had reached 20% after 11 minutes (15 in the first attempt), at 46.6 GB,
+when the session ended the run; its last line is ``Completing 20% with 36751 violations.``
+
+Detailed routing of this design takes longer than what is left of a session after the
+stages before it (about two hours from synthesis to global routing at these thread counts).
+The global route database of commit 84e7c59 is the starting point for the next session's
+detailed route; its inputs have not changed since.
 
 Sign-off and the project's checks so far
 ----------------------------------------
