@@ -605,6 +605,15 @@ low ``tlast`` since commit 71026bd, so ``--strict-tlast`` passes too.
      - pass
      - none, also with ``--strict-tlast``. Data 64, 0 and 0 bits.
      - 15 s
+   * - RTL of e8b2de7
+     - pass
+     - none, with ``--strict-tlast``
+     - 10 s
+   * - ``1_2_yosys.v`` of e8b2de7 (run 6)
+     - pass
+     - none in 1,005 ``core_clk`` and 357 ``hclk`` cycles, also with ``--strict-tlast``.
+       Data 64, 0 and 0 bits.
+     - 58 s
    * - ``1_synth.v`` of 71026bd
      - pass
      - none in 1,005 ``core_clk`` and 357 ``hclk`` cycles, also with ``--strict-tlast``
