@@ -57,8 +57,16 @@ export POST_PDN_TCL        = $(FLOW_DIR)/slices.tcl
 # width free behind each flop. Packed from the SRAM edge (variant base), the 1,560 write-side
 # flops of u_dl1 sat about 11.5 a row on the rows of its write-data pins, and global routing
 # overflowed there; with the gap it converged with no overflow (run 5)
-ifeq ($(FLOW_VARIANT),sp)
+# variant pd, for comparison: sp, and every cell that the placer moves padded by one site a
+# side in legalization (the slice flops and tap cells keep none, flow/slice_padding.tcl). Run 6
+# tried it against the first detailed route's M2 violations: the first pass left 37,732
+# violations against sp's 36,751 (run 5), with 7% more global route wire, so sp stays
+ifneq ($(filter sp pd,$(FLOW_VARIANT)),)
 export SLICE_WRITE_GAP     = 1
+endif
+ifeq ($(FLOW_VARIANT),pd)
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/slice_padding.tcl
 endif
 
 # placement

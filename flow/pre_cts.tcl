@@ -27,3 +27,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "pre_cts: [llength $::macro_clock_pins] macro clock pins taken off their nets for the tree"
+
+# the slice flops keep no padding when the flow pads cells
+source [file join [file dirname [info script]] slice_padding.tcl]

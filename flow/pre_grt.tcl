@@ -9,3 +9,6 @@ set_global_routing_layer_adjustment M2 0.6
 set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.15
+
+# the slice flops keep no padding when the flow pads cells
+source [file join [file dirname [info script]] slice_padding.tcl]
