@@ -29,12 +29,12 @@ place: floorplan
 	$(MAKE) --no-print-directory check-floorplan CHECKED_ODB=$(RESULTS)/3_place.odb
 
 # clock tree, then routing, fill, final report and GDS at ROUTE_CORES threads.
-# ROUTE_PASSES caps the detailed router's passes and skips its antenna rounds, for a first
-# layout that is carried to GDS and sign-off with its routing violations (run 6: 1); empty,
-# the router runs to its own limit and repairs antennas
-ROUTE_CORES  := 14
-ROUTE_PASSES ?=
-ROUTE_LIMITS := $(if $(ROUTE_PASSES),DETAILED_ROUTE_END_ITERATION=$(ROUTE_PASSES) SKIP_ANTENNA_REPAIR_POST_DRT=1)
+# ROUTE_LAST_PASS caps the detailed router at that pass, counted from 0, and skips its antenna
+# rounds, for a first layout that is carried to GDS and sign-off with its routing violations
+# (run 6: 1, so two passes); empty, the router runs to its own limit and repairs antennas
+ROUTE_CORES     := 14
+ROUTE_LAST_PASS ?=
+ROUTE_LIMITS    := $(if $(ROUTE_LAST_PASS),DETAILED_ROUTE_END_ITERATION=$(ROUTE_LAST_PASS) SKIP_ANTENNA_REPAIR_POST_DRT=1)
 finish: place
 	$(ORFS) cts
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) $(ROUTE_LIMITS) finish
