@@ -70,9 +70,10 @@ ci:
 # the layout picture in runs/, drawn from the placed or another stage's database
 IMAGE_STAGE ?= 3_place
 IMAGE_NAME  ?= ulfe_placed
+IMAGE_WIRES ?= 0
 .PHONY: image
 image:
-	IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_PNG=$(WORK_HOME)/$(IMAGE_NAME)_full.png QT_QPA_PLATFORM=offscreen \
+	IMAGE_ODB=$(RESULTS)/$(IMAGE_STAGE).odb IMAGE_WIRES=$(IMAGE_WIRES) IMAGE_PNG=$(WORK_HOME)/$(IMAGE_NAME)_full.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash tools/layout_image.tcl
 	convert $(WORK_HOME)/$(IMAGE_NAME)_full.png -resize 600x600 -colors 16 runs/$(IMAGE_NAME).png
 
