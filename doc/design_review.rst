@@ -94,7 +94,9 @@ document.
      - Each bump is given as four source points on the strap under its 16 um pad
        (``tools/power_sources.tcl``). Strap widths and pitch come from an early IR run.
      - early IR in run 4 (19.1% at an overestimated 1.03 W, about 1.1% scaled to the planned
-       60 mW); sign-off ``ir`` not run yet (no routed database after run 5)
+       60 mW); sign-off ``ir`` on the routed layout of run 6: 2.74% on VDD and 4.16% on VSS
+       against 2%, worst at the register file macro in the north-east corner; strap widths and
+       pitch not yet set from it (open)
    * - R11
      - With burst-spaced symbols and back-pressure, the bank holding symbol n's sections is
        also needed for symbol n+2's phase factor.
@@ -114,15 +116,17 @@ document.
      - low
      - The tree balances port registers to a tighter target.
      - not built: the tree builder has no per-group target, and the port registers are not
-       yet balanced by hand; sign-off ``clocks`` not run (no routed database after run 5)
+       yet balanced by hand; sign-off ``clocks`` on the routed layout of run 6: one of 118 port
+       registers 48.6 ps from their mean against 44.4 ps at SS (open)
    * - R14
      - Five hold buffers on each of the SRAMs' 1,879 inputs would add about 9,000 cells.
      - low
      - SRAM clock pins are taken off before the tree and hung on the nearest register leaf.
      - run 4: 0 to 5 hold buffers in front of the 1,878 macro inputs after the tree (flow's
        estimate); run 5 (``sp``): no hold buffer drives a macro input after the tree's hold
-       repair (flow's estimate, placement parasitics); sign-off fast-corner hold not run yet,
-       since detailed routing has not finished
+       repair (flow's estimate, placement parasitics); run 6, sign-off timing of the routed
+       layout at FF: 9 endpoints miss hold by up to 6.8 ps; the five that the report lists are
+       flops (the other four were not read out)
    * - C1
      - Headers 10, 11 and 12 are queued and the strobe of 11 comes early. Symbol 11 is
        dropped before its header is used, so 12 meets header 11, and every later symbol

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow from the committed files named. Timing is the flow's own
 estimate in ``func`` with placement parasitics: at the slow corner with ideal clocks up to
 run 3, over both corners after the clock tree and hold repair in run 4, and after global
-routing and its repair, with global route parasitics, in run 5. Areas are
+routing and its repair, with global route parasitics, in run 5, and sign-off timing of the routed
+layout (``signoff run``, extracted wires, worst of every corner and mode) in run 6. Areas are
 standard cells without macros (the eight macros add 18,443 um2).
 
 .. list-table::
@@ -65,3 +66,12 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 0
      - first pass of the first attempt: 46,593
      - 109,532 cells synthesized; 122,463 after global routing, 20,506 um2
+   * - 6
+     - 4dc3798 to b69fc1a (``sp``)
+     - detailed routing capped at two passes, GDS, views, full sign-off
+     - +9.3
+     - 0
+     - -6.9
+     - 0
+     - 3,906 (router); 108 shorts
+     - 122,463 cells, 20,506 um2

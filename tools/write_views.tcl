@@ -8,9 +8,11 @@ foreach setting {VIEW_KIND VIEWS_DIR RESULTS_DIR ULFE_FUNC_SDC CORNERS} {
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 762 "views need a session with one corner, not '$::env(CORNERS)'."
 }
-set corner $::env(CORNERS)
+set view_corner $::env(CORNERS)
 file mkdir $::env(VIEWS_DIR)
 
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
@@ -22,7 +24,7 @@ if {$::env(VIEW_KIND) eq "liberty"} {
   read_sdc $::env(ULFE_FUNC_SDC)
   # the model carries the tree's insertion delay, not the source latency
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -scene $corner $::env(VIEWS_DIR)/ulfe_$corner.lib
+  write_timing_model -scene $view_corner $::env(VIEWS_DIR)/ulfe_$view_corner.lib
 } else {
   read_sdc $::env(ULFE_FUNC_SDC)
   write_sdc -no_timestamp $::env(VIEWS_DIR)/ulfe.sdc
