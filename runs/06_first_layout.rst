@@ -97,7 +97,7 @@ tenth of them holds 32%), with no single hot spot; the densest tile holds 47. Th
 still converging fast when its cap stopped it, so the next route runs uncapped.
 
 Fill, the flow's final report (extraction and the flow's own drop estimate) and the GDS took
-15 minutes. The flow's own drop estimate reads 21.0% worst and 2.4% average on VDD at 0.447 W,
+16 minutes. The flow's own drop estimate reads 21.0% worst and 2.4% average on VDD at 0.447 W,
 its default activity and sources; sign-off's ``ir`` check, with the feed points of
 ``signoff/ulfe.power.toml``, is the one that counts. The final database holds 122,463
 standard cells, 177,904 fill cells and 8,056 taps.
@@ -210,6 +210,21 @@ and netlist of ``sp``, every check in ``func`` and ``shift`` at every corner. Th
            note: not a full proof: 2 of 85993 compare points rest on 20000 random cycles
            (u_section.u_walk.complete[1], u_section.u_walk.payload[0])
 
+   OPEN  routing      4 of 30 items passed, 4113 s
+           fail rules/Lef58EolKeepOut/M2: 1251 ..., rules/Lef58SpacingEndOfLine/M2: 217,
+           rules/Lef58CutSpacingTable/V3: 120, V4: 47, V5: 5, V6: 2, rules/Lef58EolKeepOut/M3: 69,
+           M4: 111, M5: 18, rules/Cut_Short/V2: 1, V4: 1, rules/Corner_Spacing/M2: 2
+           and 14 more in report.json
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=101.26 period_ns=0.8888 setup_slack_ns=0.009299 hold_slack_ns=-0.006929 ...
+   SIGNOFF FAIL ulfe (not signed off): 20 passed; failed: gatesim, ir, drc, lvs, clocks,
+   electrical; open: routing, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 69 minutes at ten jobs; the routing check alone took 68 of them. ``runs/signoff.csv``
+holds the figures that it wrote. Power at sign-off's activity is 101.3 mW, against the 60 mW
+that the Integration document plans for the IR feed points.
+
 Setup is met at every corner and in both modes (``core_clk`` +9.3 ps at SS in ``func``,
 ``hclk`` +787 ps), 7.8 ps better than the flow's estimate after global routing. The
 gate-level simulation passes on the routed netlist, so its pending row is gone. What fails
@@ -225,3 +240,24 @@ is listed in ``signoff/pending`` by check:
   of design review R13, which is not built.
 - ir: the drop is worst at the register file macro in the north-east corner, on VSS more
   than on VDD.
+
+``tools/drc_map.py`` was seen to fail on a report with an unreadable line and on an empty one
+(exit 1 with the line named, and ``no marker in the report``) before it read the router's.
+
+The landing check (``.ci/run``) passed on clean clones of commits b69fc1a and 41e379b with an
+empty HOME (``ci: 4 passed, 0 failed``).
+
+What the next route needs
+-------------------------
+
+- Routing: run the router uncapped from this global route database (``make finish`` without
+  ``ROUTE_LAST_PASS``); its second pass cut the violations by nine tenths, so a few more
+  passes should bring them to zero. Memory reaches 47.6 GB with the swap file; the router
+  cannot share the machine with a sign-off run.
+- Hold: ``make eco`` on the clean route, with sign-off's parasitics.
+- Scan ports: buffer the scan ports and the scan-out gates after stitching, so that the flow's
+  repair sees them.
+- Clock-pin slew at TT and port register R13: the tree's leaf nets and the port registers'
+  branch, still to be read out of the ``clocks`` reports.
+- IR: the north-east register file macro lies beyond the last column of feed points; the
+  straps and feed points around it.
