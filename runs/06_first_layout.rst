@@ -257,7 +257,9 @@ What the next route needs
 - Hold: ``make eco`` on the clean route, with sign-off's parasitics.
 - Scan ports: buffer the scan ports and the scan-out gates after stitching, so that the flow's
   repair sees them.
-- Clock-pin slew at TT and port register R13: the tree's leaf nets and the port registers'
-  branch, still to be read out of the ``clocks`` reports.
+- Port register R13: the one register outside the band, ``g_branch[0].u_branch``'s
+  ``sample_count[2]``, is clocked early (375.3 ps against the mean of 423.9 ps at SS; inside
+  the band at TT and FF), so a delay on its own clock pin would bring it in. Clock-pin slew
+  at TT (213 pins over 60 ps): the leaf nets behind it are still to be read out.
 - IR: the north-east register file macro lies beyond the last column of feed points; the
   straps and feed points around it.
