@@ -146,9 +146,17 @@ module ulfe_packer (
     pending_held <= (kept | placed) ^ ODD_BEATS;
   end
 
-  hold_check : assert property (@(posedge clk) disable iff (!rst_n)
+  // reset_seen gates only the assertions below. Its initial value holds in simulation, where
+  // registers and rst_n itself start at random. Synthesis drops it with the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  hold_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                 !(take && !emit && units > 5'd3));
-  message_check : assert property (@(posedge clk) disable iff (!rst_n)
+  message_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    !(take_message && units_left != 5'd0));
 
   assign beat_data = pending[63:0];

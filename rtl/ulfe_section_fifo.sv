@@ -48,8 +48,16 @@ module ulfe_section_fifo #(
     end
   end
 
+  // reset_seen gates only the assertions below. Its initial value holds in simulation, where
+  // registers and rst_n itself start at random. Synthesis drops it with the assertions.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
   // a push into a full queue or a pop from an empty one is a caller error
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == CW'(DEPTH)));
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 0));
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && count == CW'(DEPTH)));
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && count == 0));
 
 endmodule

@@ -313,7 +313,15 @@ module ulfe_section_issue (
     end
   end
 
-  data_overflow_check : assert property (@(posedge clk) disable iff (!rst_n)
+  // reset_seen gates only the assertion below. Its initial value holds in simulation, where
+  // registers and rst_n itself start at random. Synthesis drops it with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  data_overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                          !(rd_valid && !data_pop && data_count == 2'(DATA_DEPTH)));
 
   assign idle = !section_active && !message_open && !rd_req && outstanding == 3'd0;
