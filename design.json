@@ -80,7 +80,8 @@
       "+test=backpressure",
       "+test=fullscale",
       "+test=prach",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=bursts"
     ]
   },
   "spec": "doc/specification.rst",

@@ -168,6 +168,16 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
      - Framing (early strobe on the last kept sample, strobe while padding, count 55 to 0),
        Symbol headers (stale, ``symbolId`` above 13, empty queue), Descriptor banks (no bank),
        Descriptor format (full bank, message with no remaining section)
+   * - ``bursts``
+     - Five symbols at one sample a cycle, counts 54 to 2, each cut into 46 bursts at points
+       drawn from a fixed seed. Nine cuts fall in a symbol's last 256 samples and three of
+       them in its last 16. The idle cycles of each symbol are split at random among its
+       gaps, so every strobe comes 10,045 cycles after the previous one and the samples fill
+       44% of the cycles (46% for count 0 with its 544-sample prefix). Banks are reloaded
+       and headers pushed during traffic, and a late step fails the run. Bit-exact and within
+       12,000 cycles, counters, ``STATUS``, ``CORE_STATE``.
+     - Sample input (bursts at the average rate), Timing (carrier's rate in bursts), Main
+       transform
 
 Checks in every run
 -------------------
@@ -207,10 +217,11 @@ The model is untimed, so a run is built to keep every outcome independent of the
 latency.
 
 * Every header is in the queue, and every bank handed over, at least 110 ns before the strobe
-  that needs it. At the carrier's pace a late step fails the run. At one sample a cycle the
-  front end waits in steps of eight cycles, which keeps the phase of the gap. In ``wrap`` the
-  banks of symbols 1 and 4 are handed over only once ``CNT_NO_BANK`` shows the turns of the
-  symbols before them, which for symbol 4 is after its strobe but long before its own turn.
+  that needs it. At the carrier's pace and in ``bursts`` a late step fails the run. Otherwise
+  at one sample a cycle the front end waits in steps of eight cycles, which keeps the phase of
+  the gap. In ``wrap`` the banks of symbols 1 and 4 are handed over only once ``CNT_NO_BANK``
+  shows the turns of the symbols before them, which for symbol 4 is after its strobe but long
+  before its own turn.
 * A symbol's sections from a PRACH branch are placed only where no buffer of that branch
   completes within 12,000 cycles after the symbol's last sample. The held sections of
   ``prach`` are the exception, and the samples of their later repetitions are sent only once
@@ -658,9 +669,11 @@ the core again with a frame open.
 The transform's RTL assertions (arbiter, drain and write windows) are silent until the first
 reset has acted since commit 0290861. With random initial values, 20 seeds gave 25 assertion
 failures at time 0 before that change and none after it, and a violation forced after reset
-still fires. The section FIFO's overflow assertion (``ulfe_section_fifo``) is not qualified
-yet and fired at time 0 in 1 of those 20 seeds. The packer's and the section issue's
-assertions did not fire there but have the same form.
+still fires. The section FIFO's overflow assertion (``ulfe_section_fifo``) fired at time 0 in
+1 of those 20 seeds. Commit 4a5d5aa qualifies it, and the packer's and the section issue's
+assertions of the same form, in the same way. The ``workload`` run built by sign-off's bench
+class on that commit then passed from random initial values (``+verilator+rand+reset+2``)
+with seeds 1 to 20, and no assertion fired.
 
 Not covered yet: a PRACH hold that keeps a result waiting until the second repetition after
 it starts (the repetition is then dropped and ``CNT_PRACH`` is one below the model, which
@@ -669,12 +682,18 @@ taken repetition written once and in order), resets of the two domains that over
 briefly (probed in 2,241 sequences in two-state simulation, none failing on the RTL of
 0290861, but no bench run), and a bench run from random initial values.
 
-Two bounds of the runs are looser than the documents. ``core_reset`` accepts the first served
+One bound of the runs is looser than the documents. ``core_reset`` accepts the first served
 core access within 16 ``hclk`` cycles of the poll's start, where the Interface allows at most
 4 after the release reaches the synchronizer. The bench cannot see that moment, and each poll
-takes three ``hclk`` cycles. No committed run feeds the transform at one sample a cycle in
-random bursts. The jitter sets of mutant 2 do so, but only as scratch cases outside the
-bench.
+takes three ``hclk`` cycles.
+
+``bursts`` gives every symbol 10,045 cycles, where the carrier gives a symbol with the
+288-sample prefix 10,034 and count 0 10,620. Its normal symbols therefore come 11 cycles
+slower than the carrier's and count 0 comes 575 cycles faster. On commit 4a5d5aa all twelve
+runs pass with Verilator, ``bursts`` in 0.7 s with a largest deadline of 5,592 cycles. Every
+bank was handed over at least 4,400 cycles before its strobe. The jitter sets of mutant 2
+cut symbols more finely (28 or 60 cuts with gaps of 1 to 7 or 1 to 3 cycles) and remain
+scratch cases outside the bench.
 
 Gate-level checks
 -----------------

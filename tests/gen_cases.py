@@ -1311,8 +1311,86 @@ def run_wrap():
     return case
 
 
+# the carrier's mean strobe spacing, 56 symbols in 0.5 ms
+SYMBOL_CYCLES = 10045
+
+
+def burst_symbol(case, rng, key, prefix, lead):
+    """Sends a symbol in bursts at one sample a cycle, SYMBOL_CYCLES from its strobe to the
+    next. Returns its first entry and the gap that leads the next symbol."""
+    start, count = POOL.symbol(key, prefix)
+
+    # random cuts, with some forced into the block pairs of stages 5 and 9 (see spaced_symbol)
+    cuts = np.concatenate((rng.choice(np.arange(1, count - 256), 36, replace=False),
+                           rng.choice(np.arange(count - 256, count - 16), 6, replace=False),
+                           rng.choice(np.arange(count - 16, count), 3, replace=False)))
+    bounds = [0] + sorted(int(cut) for cut in cuts) + [count]
+
+    idle = SYMBOL_CYCLES - count
+    splits = sorted(int(split) for split in rng.choice(np.arange(1, idle), len(bounds) - 2, replace=False))
+    gaps = [lead] + [b - a for a, b in zip([0] + splits, splits + [idle])]
+
+    # no entry waits for its mark, so a late hand-over fails the run instead of stretching the pace
+    entries = [case.entry(start + first, last - first, strobe=first == 0, gap=gap, wait=False)
+               for first, last, gap in zip(bounds, bounds[1:], gaps)]
+    return entries[0], gaps[-1]
+
+
+def run_bursts():
+    case = Case('bursts', frame=0x2B, subframe=4, slot_base=16)
+    counts = [54, 55, 0, 1, 2]
+    keys = [('normal', 4), ('normal', 5), ('normal', 0), ('normal', 1), ('normal', 2)]
+    tables = [
+        message_table([[(1, 140, 124, 0x0E00, 0), (2, 0, 140, 0x0E00, 0)],
+                       [(3, 20, 40, 0x0E01, 0)]]),
+        message_table([[(4, 9, 255, 0x0E10, 0), (5, 0, 9, 0x0E10, 0)]]),
+        message_table([[(6, 200, 64, 0x0E20, 0)],
+                       [(7, 100, 100, 0x0E21, 0), (8, 0, 100, 0x0E21, 0)],
+                       [(9, 132, 12, 0x0E22, 0)]]),
+        message_table([[(10, 66, 198, 0x0E30, 0)],
+                       [(11, 0, 66, 0x0E31, 0)]]),
+        message_table([[(12, 132, 132, 0x0E40, 0), (13, 0, 132, 0x0E40, 0)],
+                       [(14, 250, 14, 0x0E41, 0)]]),
+    ]
+    angles = [1.7, -0.6, 0.4, -2.8, 2.2]
+    rng = np.random.default_rng(SYMBOL_CYCLES)
+
+    case.write(HALVING, 0x5A5)
+    case.load_bank(0, tables[0], hand_over=False)
+    case.load_bank(1, tables[1], hand_over=False)
+    case.write(BANK, 3)
+    for n in range(3):
+        case.push_header(counts[n], angles[n])
+    case.write(SYMBOL_INDEX, counts[0])
+    case.write(CTRL, 1)
+
+    entries = []
+    lead = 0
+    for count, key in zip(counts, keys):
+        entry, lead = burst_symbol(case, rng, key, 544 if count == 0 else 288, lead)
+        entries.append(entry)
+    case.mark(entries[0], entries[1])
+    case.fe_start(entries[0], len(case.entries) - 1)
+
+    for n in range(2, len(entries)):
+        case.feed_to(entries[n])
+        if n > 2:
+            case.push_header(counts[n], angles[n], wait=True)
+        case.load_bank(counts[n] % 2, tables[n], wait=True)
+        case.mark(entries[n])
+
+    case.fe_wait(len(case.entries) - 1)
+    case.wait_done()
+    case.check_counters()
+    case.read(STATUS)
+    case.read(CORE_STATE)
+    case.read(BANK)
+    case.end()
+    return case
+
+
 RUNS = [run_workload, run_phases, run_strobes, run_core_reset, run_ahb_reset, run_ahb, run_overrun,
-        run_backpressure, run_fullscale, run_prach, run_wrap]
+        run_backpressure, run_fullscale, run_prach, run_wrap, run_bursts]
 
 
 def main():
