@@ -10,7 +10,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 name=$1
 shift
 scratch=${ULFE_SCRATCH:-/tmp/ulfe_mutants}/$name
-tests=${TESTS:-"workload phases strobes core_reset ahb_reset ahb overrun backpressure fullscale prach wrap"}
+tests=${TESTS:-"workload phases strobes core_reset ahb_reset ahb overrun backpressure fullscale prach wrap bursts"}
 case "$scratch" in "$root"/*) echo "the scratch folder must lie outside the repository"; exit 2;; esac
 
 rm -rf "$scratch"
