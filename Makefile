@@ -197,3 +197,14 @@ rename-nets:
 	cp $(WORK_HOME)/objects/asap7/ulfe/$(FLOW_VARIANT)/slice_sites.txt $(NAMED_OBJECTS)/
 	$(ORFS) FLOW_VARIANT=$(NAMED_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/rename_nets.tcl RUN_LOG_NAME_STEM=rename_nets \
 		RENAME_ODB=$(RESULTS)/6_final.odb
+
+# placement estimate of the parasitics with each clock net's resistance taken from its routing
+# rule (tools/clock_parasitics.tcl), for judging a tree on its clock tree database; then
+# make check-clock-tree LAYOUT_ODB=... LAYOUT_SPEF=$(CLOCK_EST_SPEF)
+CLOCK_EST_ODB  ?= $(RESULTS)/4_cts.odb
+CLOCK_EST_SPEF ?= $(WORK_HOME)/clock_estimate_$(FLOW_VARIANT).spef
+
+.PHONY: clock-parasitics
+clock-parasitics:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/clock_parasitics.tcl RUN_LOG_NAME_STEM=clock_parasitics CORNERS=slow \
+		CHECKED_ODB=$(abspath $(CLOCK_EST_ODB)) CLOCK_SPEF=$(abspath $(CLOCK_EST_SPEF))

@@ -671,49 +671,90 @@ check after detailed placement and after every ECO confirms that each is still o
 Clock tree
 ----------
 
-``core_clk`` enters at the south-west corner, and the centre of its sinks lies about 290 um of
-wire from the pin. The tree builder starts at the pin, and repeaters carry the clock to its
-root near that centre. Below the root the builder balances two trees, one over the register
-clock pins that no gate serves and one over the clock gates. Every clock gate is cloned before
-the tree is built, one clone for each cluster of at most 20 of its sinks within 24 um
-(half-perimeter), and the clone is placed among them. A gated register then lies as deep in
-the tree as a free one, and no clone gets a subtree of its own, so the builder is given only
-the two clock roots (``-clk_nets``). A gate that sits behind another gate is moved onto the
-parent's clock with the two enables ANDed. Clock wires are estimated and routed on M5 to M7.
-Insertion must stay under 350 ps and skew under 80 ps, both measured by the project's own
-script over every register and macro clock pin. SLVT clock buffers are used throughout,
-counted within the SLVT share.
+``core_clk`` enters at the south-west corner and clocks 27,458 registers and eight macro
+clock pins. The centre of its sinks lies about 256 um of wire from the pin (133 um east and
+123 um north on run 8's placement). Insertion must stay under 350 ps and skew under 80 ps at
+the slow corner. Both are measured by the project's own script over every register and macro
+clock pin, as late arrivals of the rising edge with the SDC's 5% derates and the port's
+``BUFx2`` driving cell, from the extracted parasitics of the routed layout.
 
-The insertion is budgeted by segment at the slow corner:
+The tree is built in four parts, from the pin down.
+
+1. Trunk. A ``BUFx16f`` (SLVT) at the pin drives one wire to a second ``BUFx16f`` at the
+   centre of the sinks, which drives the tree builder's two roots. The wire is routed on M5
+   to M7 at double width and double spacing (rule ``clock_trunk``).
+2. Levels. Below the centre the builder balances two H-trees, one over the register clock
+   pins that no gate serves and one over the clock gates. Each starts at a ``BUFx24`` root
+   and branches in two at every level through ``BUFx12f`` buffers. The builder clusters the
+   7,711 free clock pins into about 440 leaf clusters and the gate clones into about 180
+   clusters of at most 12 within 25 um, so both H-trees have four levels below the root
+   with segments of about 50, 40, 26 and 20 um. Every net between two tree buffers, from
+   the trunk down to the cluster buffers, takes the trunk's rule. Leaf nets, which end on
+   registers, gates or macros, keep the default width.
+3. Gates. Every clock gate is cloned before the tree is built, one clone (``ICGx4``, SLVT)
+   for each cluster of at most 20 of its sinks within 24 um (half-perimeter), placed among
+   them. A gate behind another gate is moved onto the parent's clock with the two enables
+   ANDed. A gated register then lies one cell deeper than a free one, and no clone gets a
+   subtree of its own, so the builder is given only the two clock roots (``-clk_nets``).
+4. Macros. The SRAM clock pins and the register file's read clock are disconnected before
+   the tree is built and each is joined after it to the register leaf whose driver lies
+   nearest, so that the macro is clocked with the registers around it and its inputs need
+   few hold buffers. A macro pin that then arrives more than 20 ps after the registers'
+   mean is tried on the four free leaves whose drivers lie nearest and stays on the one
+   that clocks it earliest. The register file's write clock stays on the ``hclk`` tree.
+
+The trunk's stage length follows from the double-width wire at the slow corner. Taken as M5,
+the slowest of the three layers (9.65 ohm and 0.172 fF per micron at double width), a
+``BUFx16f`` stage of length L costs about 18.4 + 0.076 L + 0.00083 L^2 ps, which is least
+per micron at L = 150 um. On M6 and M7 at double width (about 6 ohm per micron) the optimum
+is about 190 um. At 256 um one stage and two stages of 128 um come within 5 ps of each other,
+and a repeater halfway would stand among the column A and B macros, so the trunk has one
+stage. At default width the same wire costs 0.44 ps per micron at its optimum of 100 um,
+which is where the builder's own three repeaters of run 8 lay.
+
+The insertion is budgeted by segment at the slow corner, on the latest path, which runs
+through a gate cluster:
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 35
+   :widths: 46 14 40
 
    * - segment
      - budget (ps)
      - set by
-   * - pin to the root buffer's output
-     - 110
-     - the port's driver and the repeaters over 290 um
-   * - root to the leaf driver's input
-     - 150
-     - five levels of about 30 ps
-   * - leaf driver
-     - 50
-     - a buffer driving registers or a cluster of gates
-   * - clock gate and its cluster to the clock pin
+   * - pin to the output of the buffer at the centre
+     - 105
+     - the port's driver into the pin buffer, and one 256 um stage
+   * - root
+     - 26
+     - a ``BUFx24`` driving the two level-1 buffers
+   * - four H-tree levels
+     - 112
+     - a ``BUFx12f`` and a double-width segment each, about 28 ps
+   * - cluster buffer
+     - 62
+     - a ``BUFx12f`` at the end of a level-4 net of up to 90 um of wire, driving up to 12
+       gate clones
+   * - gate clone and its registers
      - 40
-     - the clone and at most 20 sinks within 24 um
+     - an ``ICGx4`` driving at most 20 sinks within 24 um
 
-The SRAM clock pins and the register file's read clock are disconnected before the tree is
-built and each is joined after it to the register leaf whose driver lies nearest, so that the
-macros are clocked with the registers around them and their inputs need few hold buffers.
-The register file's write clock stays on the ``hclk`` tree. The ``fe_`` registers at the west
-and the ``m_axis_`` registers at the east must arrive within 44 ps of their mean (5% of the
-period). After the tree is built, a port register clocked more than 30 ps ahead of that mean
-gets a buffer ahead of its clock pin. Register delay lines gate their clock on their push
-enable, and idle PRACH branches gate off.
+The total is 345 ps. A free register's path has a leaf buffer in place of the cluster
+buffer and no gate, and a gate clone that forms a cluster of its own is driven straight from
+a level-4 buffer, so the earliest registers come about one stage (30 to 60 ps) before the
+latest. Skew is budgeted at 70 ps.
+
+The ``fe_`` registers at the west and the ``m_axis_`` registers at the east must arrive within
+44 ps of their mean (5% of the period). After the tree is built, a port register clocked more
+than 30 ps ahead of that mean gets a buffer ahead of its clock pin. Register delay lines gate
+their clock on their push enable, and idle PRACH branches gate off.
+
+The flow's placement estimate gives every clock wire the resistance of default-width M5, and
+cannot see the trunk's rule. Trees are therefore judged on the clock tree database with an
+estimate in which every net with a rule has its resistance scaled to the rule's M5 width
+(``make clock-parasitics``, then ``make check-clock-tree``). For run 8's tree, which had no
+wide net, this estimate on the clock tree database read 444.7 ps, and sign-off's extraction
+of the routed layout 408.1 ps.
 
 Power grid and layers
 ---------------------

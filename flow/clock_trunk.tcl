@@ -1,11 +1,12 @@
-# The core clock enters at the south-west corner. A buffered trunk carries it to the centre
-# of its sinks, where the tree builder starts (CTS_ARGS names core_clk_trunk in -clk_nets).
-# The trunk's wires take a double-width, double-spacing rule on M5 to M7, and the stage
-# length comes from that wire's delay at the slow corner (Specification, 'Clock tree').
+# The core clock enters at the south-west corner. A buffered trunk carries it to the centre of
+# its sinks, where the tree builder starts (CTS_ARGS names core_clk_trunk in -clk_nets). The
+# trunk's wires take a double-width, double-spacing rule on M5 to M7, and the stage length
+# comes from that wire's delay at the slow corner (Specification, 'Clock tree'): one stage
+# from the pin to the centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
-set stage_length [expr {[info exists ::env(TRUNK_STAGE_LENGTH)] ? $::env(TRUNK_STAGE_LENGTH) : 150} * $dbu]
+set trunk_master [[ord::get_db] findMaster [expr {[info exists ::env(TRUNK_BUFFER)] ? $::env(TRUNK_BUFFER) : "BUFx16f_ASAP7_75t_SL"}]]
+set stage_length [expr {[info exists ::env(TRUNK_STAGE_LENGTH)] ? $::env(TRUNK_STAGE_LENGTH) : 300} * $dbu]
 
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
@@ -29,7 +30,8 @@ foreach iterm [$port_net getITerms] {
 set end_x [expr {$sum_x / [llength $loads]}]
 set end_y [expr {$sum_y / [llength $loads]}]
 
-# stages along the two legs, east first, then north, the last one at the centre
+# buffers along the two legs, east first, then north: one at the pin and one at the end of
+# every stage, the last at the centre
 set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
 set stages [expr {max(1, int(ceil(double($length) / $stage_length)))}]
 set points [list [list [expr {$start_x + 2 * $dbu}] $start_y]]
@@ -50,7 +52,7 @@ set net $port_net
 set index 0
 set trunk_nets [list $port_net]
 foreach point $points {
-  set buffer [odb::dbInst_create $block $trunk_master "core_clk_trunk_$index"]
+  set buffer [odb::dbInst_create $block $trunk_master "core_clk_trunk_buffer_$index"]
   lassign $point x y
   $buffer setLocation [expr {int($x - [$trunk_master getWidth] / 2)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED

@@ -61,7 +61,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/slices.tcl
 # side in legalization (the slice flops and tap cells keep none, flow/slice_padding.tcl). Run 6
 # tried it against the first detailed route's M2 violations: the first pass left 37,732
 # violations against sp's 36,751 (run 5), with 7% more global route wire, so sp stays
-ifneq ($(filter sp pd tk c4 ga,$(FLOW_VARIANT)),)
+ifneq ($(filter sp pd tk c4 ga r8 lb lv,$(FLOW_VARIANT)),)
 export SLICE_WRITE_GAP     = 1
 endif
 ifeq ($(FLOW_VARIANT),pd)
@@ -78,17 +78,38 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_slices.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# clock gates are cloned to leaf clusters before the tree (flow/gate_clone.tcl), and the tree is
-# built only on the two clock roots, so that no clone gets a subtree of its own; against run 6's
-# tree on the same placement, the latest register fell from 542.6 to 455.8 ps and the skew from
-# 131.3 to about 64 ps at the slow corner with placement parasitics (run 7 record)
+# The tree of the Specification's Clock tree section. A trunk of its own carries the clock from
+# the corner pin to the sinks' centre on a double-width wire (flow/clock_trunk.tcl); the builder
+# starts below it with fast BUFx12f levels; the nets between tree buffers take the trunk's rule
+# (flow/clock_wide.tcl); gate clones are clustered at most 12 within 25 um; a late macro clock
+# pin is moved to the nearby leaf that clocks it earliest (flow/leaf_balance.tcl). The builder
+# is not asked to repair the net from the trunk to its root (-repair_clock_nets), which it would
+# estimate as default-width M5
+export CLOCK_TRUNK            = 1
+export CLOCK_WIDE             = 1
+export LEAF_BALANCE           = 1
+export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets {core_clk_trunk hclk}
+# variant r8, for comparison: run 8's tree. Gate clones as above, the builder's own repeaters
+# from the pin and BUFx12 levels. Variants tk, lv and lb each change one thing in it
+ifneq ($(filter r8 tk lv lb,$(FLOW_VARIANT)),)
+export CLOCK_TRUNK            = 0
+export CLOCK_WIDE             = 0
+export LEAF_BALANCE           = 0
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 40 -clk_nets {core_clk hclk}
-# variant tk, for comparison: a buffered trunk of its own from the corner pin to the sinks'
-# centre (flow/clock_trunk.tcl), under which the builder starts; with placement parasitics it
-# came out 25 ps later than the builder's own repeaters (run 7 record)
+endif
+# variant tk: run 8's tree under the trunk
 ifeq ($(FLOW_VARIANT),tk)
 export CLOCK_TRUNK            = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 40 -clk_nets {core_clk_trunk hclk}
+export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 40 -clk_nets {core_clk_trunk hclk}
+endif
+# variant lv: run 8's tree with larger free-register clusters (up to 30 within 50 um on a
+# BUFx24), which took the register tree from six H-tree levels to five
+ifeq ($(FLOW_VARIANT),lv)
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -sink_clustering_buffer BUFx24_ASAP7_75t_SL -sink_clustering_size 30 -sink_clustering_max_diameter 50 -macro_clustering_size 12 -macro_clustering_max_diameter 40 -clk_nets {core_clk hclk}
+endif
+# variant lb: run 8's tree with the leaf step of flow/leaf_balance.tcl
+ifeq ($(FLOW_VARIANT),lb)
+export LEAF_BALANCE           = 1
 endif
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

@@ -213,6 +213,52 @@ foreach row $rows {
   puts "$clock earliest at $earliest_pin, latest at $latest_pin"
 }
 
+# stages of the earliest and latest clock paths, from the sink back to the port
+proc clock_stages {sink_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $sink_name]]
+  set stages {}
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      break
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set pin_name "[$inst getName]/[[$driver getMTerm] getName]"
+    set arrival [get_property [get_pins $pin_name] arrival_max_rise]
+    set stages [linsert $stages 0 [list $pin_name [[$inst getMaster] getName] $arrival]]
+    set iterm "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [regexp {^(A|CLK)$} [[$input getMTerm] getName]]} {
+        set iterm $input
+      }
+    }
+  }
+  return $stages
+}
+
+foreach row $rows {
+  lassign $row clock registers macros earliest latest mean earliest_pin latest_pin
+  foreach {label pin time} [list earliest $earliest_pin $earliest latest $latest_pin $latest] {
+    puts "$clock $label path by stage (arrival at each driver's output, ps):"
+    set previous 0.0
+    foreach stage [clock_stages $pin] {
+      lassign $stage stage_pin master arrival
+      puts [format "  %-60s %-24s %8.1f %+7.1f" $stage_pin $master $arrival [expr {$arrival - $previous}]]
+      set previous $arrival
+    }
+    puts [format "  %-60s %-24s %8.1f %+7.1f" $pin sink $time [expr {$time - $previous}]]
+  }
+}
+
 puts ""
 puts [format "%-52s %-9s %8s %8s" "macro clock pin" clock arrival "to mean"]
 foreach name [lsort $macro_sinks] {

@@ -1,0 +1,46 @@
+# Upper levels of the core clock tree on the trunk's double-width, double-spacing rule. Nets
+# between two tree buffers carry the clock over tens of microns (H-tree segments of 20 to
+# 50 um, and up to 90 um from a level-4 buffer to its cluster buffers), so their wire
+# resistance is a large share of each stage. Leaf nets, which end on registers, gates or
+# macros, keep the default width, as do the hclk nets.
+set block [ord::get_db_block]
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set widths {}
+  set spacings {}
+  foreach layer_name {M5 M6 M7} {
+    set layer [$tech findLayer $layer_name]
+    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  }
+  create_ndr -name clock_trunk -width $widths -spacing $spacings
+}
+
+set widened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match *core_clk* [$net getName]]} {
+    continue
+  }
+  set driver_ok 0
+  set loads 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver_ok [string match BUF* $master]
+      continue
+    }
+    incr loads
+    if {[string match BUF* $master]} {
+      incr buffers
+    }
+  }
+  if {!$driver_ok || $loads == 0 || $buffers != $loads} {
+    continue
+  }
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr widened
+}
+puts "clock_wide: $widened core clock nets between tree buffers on the double-width rule"
