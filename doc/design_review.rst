@@ -4,9 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started, in three
 independent readings that had no part in writing it: ordinary operation, limits and errors
 and mode changes, and budgets. A second reading of the plan and the requirements followed
-(cases C1 to C5). Each row below is a fault with its failing case, the fix taken into the
-specification, and the test or run that covers it. Bench runs are named as in the Verification
-document.
+(cases C1 to C5). The new clock tree of release 1.1 (Specification, Clock tree) was reviewed
+in the same way, from that section and the requirements alone (cases K1 to K7). Each row below
+is a fault with its failing case, the fix taken into the specification, and the test or run
+that covers it. Bench runs are named as in the Verification document.
 
 .. list-table::
    :header-rows: 1
@@ -98,12 +99,8 @@ document.
        of the two rails alternate every 5 um, so every bump lies on a strap of its own rail.
        Strap widths and pitch come from IR estimates at the sign-off power of run 6
        (Specification, Power grid and layers).
-     - early IR in run 4 (19.1% at an overestimated 1.03 W, about 1.1% scaled to the planned
-       60 mW); sign-off ``ir`` on the routed layout of run 6: 2.74% on VDD and 4.16% on VSS
-       against 2%, worst at the register file macro in the north-east corner; the present
-       grid and bump plan rebuilt on run 6's placed and routed databases: at most 1.33% on VDD
-       and 1.22% on VSS (``tools/early_ir.tcl``); sign-off figure from the next routed layout
-       (open)
+     - sign-off ``ir`` on run 8's routed layout after its ECO: 1.31% on VDD and 1.05% on VSS
+       at 102.7 mW, against 2%
    * - R11
      - With burst-spaced symbols and back-pressure, the bank holding symbol n's sections is
        also needed for symbol n+2's phase factor.
@@ -124,19 +121,15 @@ document.
      - After the tree, a port register clocked more than 30 ps ahead of the port registers'
        mean at the slow corner gets a buffer ahead of its clock pin
        (``flow/port_clocks.tcl``), since the tree builder has no per-group target.
-     - sign-off ``clocks`` on the routed layout of run 6: one of 118 port registers 48.6 ps
-       from their mean against 44.4 ps at SS; run 7's clock tree database with placement
-       parasitics: 103 port registers between 416.4 and 463.5 ps at SS, mean 439.5 ps, so
-       no buffer was needed; not yet signed off (open)
+     - sign-off ``clocks`` on run 8's routed layout after its ECO: port registers within
+       23.4 ps of their mean at SS, against 44.4 ps
    * - R14
      - Five hold buffers on each of the SRAMs' 1,879 inputs would add about 9,000 cells.
      - low
      - SRAM clock pins are taken off before the tree and hung on the nearest register leaf.
-     - run 4: 0 to 5 hold buffers in front of the 1,878 macro inputs after the tree (flow's
-       estimate); run 5 (``sp``): no hold buffer drives a macro input after the tree's hold
-       repair (flow's estimate, placement parasitics); run 6, sign-off timing of the routed
-       layout at FF: 9 endpoints miss hold by up to 6.8 ps; the five that the report lists are
-       flops (the other four were not read out)
+     - run 8: 9,291 hold buffers after the tree and 641 at global routing over the whole
+       design (flow's estimate), and sign-off hold met at every corner after the ECO's 14
+       threshold-voltage swaps (+2.0 ps at FF)
    * - C1
      - Headers 10, 11 and 12 are queued and the strobe of 11 comes early. Symbol 11 is
        dropped before its header is used, so 12 meets header 11, and every later symbol
@@ -175,3 +168,55 @@ document.
      - Every write that must take effect in the core gets an ERROR response, with no change,
        until the AHB side has seen the core reset released.
      - bench ``core_reset``
+   * - K1
+     - The first budget row (105 ps) left out the centre buffer. By the plan's own stage
+       formula the 256 um trunk alone costs 92.3 ps on M5, and the centre buffer at least
+       18.4 ps more, before the port's driver.
+     - high
+     - The row is rebudgeted from the rule-aware estimate of the built tree: 115.8 ps to the
+       centre buffer's output, 106 ps on the routed layout.
+     - run 9, clock tree check by segment
+   * - K2
+     - The budget table was nominal while the check measures late arrivals with 5% derates;
+       345 ps times 1.05 is 362 ps.
+     - high
+     - Every budget is now a late arrival with derates, taken from the estimate and scaled by
+       the ratio of extraction to estimate seen in run 8 (0.92), which the plan states as an
+       assumption.
+     - run 9, clock tree check on the routed layout
+   * - K3
+     - Over 256 um on M5 two trunk stages are 8.8 ps faster than one, not within 5 ps.
+     - low
+     - The derivation gives both layers' figures. One stage stays, since on M6 and M7 it is
+       1.5 ps faster and a repeater halfway would stand among the macros.
+     - none needed beyond the derivation
+   * - K4
+     - Four binary levels end in 16 buffers, so 440 leaf clusters leave 27.5 loads on each
+       last-level net, and the free tree's last stage had no budget.
+     - medium
+     - The section states the builder's stop rule (at most 15 clusters a branch), the five
+       levels of the free tree and the four of the gates' tree, and budgets the last-level
+       buffer and its wire.
+     - run 9, clock tree check by segment
+   * - K5
+     - Macro pins joined to the nearest register leaf could land behind a gate clone and be
+       clocked only while its enable is high.
+     - medium
+     - None in the design: the join walks past every clock gate and takes free leaves only,
+       as the move does. The section now says so.
+     - sign-off ``rtl`` and ``equiv`` (macro inputs and clocks), and the bench on the routed
+       netlist
+   * - K6
+     - A gated port register on the latest path can land 57 ps after the port registers'
+       mean, and the flow only delays early ones.
+     - medium
+     - None in the flow. The section says that a late port register has no remedy there, and
+       sign-off's ``clocks`` check measures every port register.
+     - sign-off ``clocks`` on run 9
+   * - K7
+     - Run 8's estimate was 36.6 ps above its extraction, seven times the plan's 5 ps margin,
+       and it had no wide net to calibrate the new estimate on.
+     - low
+     - The estimate judges variants only. The limits are judged on the routed layout, and
+       run 9 records the estimate against sign-off's extraction.
+     - run 9 record

@@ -672,89 +672,111 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the south-west corner and clocks 27,458 registers and eight macro
-clock pins. The centre of its sinks lies about 256 um of wire from the pin (133 um east and
-123 um north on run 8's placement). Insertion must stay under 350 ps and skew under 80 ps at
-the slow corner. Both are measured by the project's own script over every register and macro
-clock pin, as late arrivals of the rising edge with the SDC's 5% derates and the port's
-``BUFx2`` driving cell, from the extracted parasitics of the routed layout.
+clock pins. Insertion must stay under 350 ps and skew under 80 ps at the slow corner. Both are
+measured by the project's own script over every register and macro clock pin, as late
+arrivals of the rising edge with the SDC's 5% derates and the port's ``BUFx2`` driving cell,
+from the extracted parasitics of the routed layout.
 
 The tree is built in four parts, from the pin down.
 
-1. Trunk. A ``BUFx16f`` (SLVT) at the pin drives one wire to a second ``BUFx16f`` at the
-   centre of the sinks, which drives the tree builder's two roots. The wire is routed on M5
-   to M7 at double width and double spacing (rule ``clock_trunk``).
+1. Trunk. A ``BUFx16f`` (SLVT) at the pin drives one wire to a second ``BUFx16f``, which the
+   tree builder places at the centre of the sinks' region and which drives the builder's two
+   roots. The wire runs about 256 um (145 um east and 113 um north) on M5 to M7 at double
+   width and double spacing (rule ``clock_trunk``).
 2. Levels. Below the centre the builder balances two H-trees, one over the register clock
    pins that no gate serves and one over the clock gates. Each starts at a ``BUFx24`` root
-   and branches in two at every level through ``BUFx12f`` buffers. The builder clusters the
-   7,711 free clock pins into about 440 leaf clusters and the gate clones into about 180
-   clusters of at most 12 within 25 um, so both H-trees have four levels below the root
-   with segments of about 50, 40, 26 and 20 um. Every net between two tree buffers, from
-   the trunk down to the cluster buffers, takes the trunk's rule. Leaf nets, which end on
-   registers, gates or macros, keep the default width.
+   and branches in two at every level through ``BUFx12f`` buffers, until a branch serves at
+   most 15 clusters. The 7,711 free clock pins form about 440 leaf clusters, which take five
+   levels (segments of about 52, 40, 26, 20 and 14 um). The gate clones form about 180
+   clusters of at most 12 within 25 um, which take four. The buffer at the end of the last
+   level (``BUFx24``) drives up to 15 cluster buffers spread over about 50 by 40 um. Every
+   net between two tree buffers, from the trunk down to the cluster buffers, takes the
+   trunk's rule. Leaf nets, which end on registers, gates or macros, keep the default width.
 3. Gates. Every clock gate is cloned before the tree is built, one clone (``ICGx4``, SLVT)
    for each cluster of at most 20 of its sinks within 24 um (half-perimeter), placed among
    them. A gate behind another gate is moved onto the parent's clock with the two enables
-   ANDed. A gated register then lies one cell deeper than a free one, and no clone gets a
-   subtree of its own, so the builder is given only the two clock roots (``-clk_nets``).
+   ANDed. No clone gets a subtree of its own, so the builder is given only the two clock
+   roots (``-clk_nets``). A gate clone that forms a cluster of its own is driven straight
+   from a last-level buffer, without a cluster buffer.
 4. Macros. The SRAM clock pins and the register file's read clock are disconnected before
-   the tree is built and each is joined after it to the register leaf whose driver lies
-   nearest, so that the macro is clocked with the registers around it and its inputs need
-   few hold buffers. A macro pin that then arrives more than 20 ps after the registers'
-   mean is tried on the four free leaves whose drivers lie nearest and stays on the one
-   that clocks it earliest. The register file's write clock stays on the ``hclk`` tree.
+   the tree is built and each is joined after it to the free register leaf whose driver
+   lies nearest, never to a gate's branch, so that the macro is clocked with the registers
+   around it and its inputs need few hold buffers. A macro pin that then arrives more than
+   20 ps after the registers' mean is tried on the four free leaves whose drivers lie
+   nearest and stays on the one that clocks it earliest. The register file's write clock
+   stays on the ``hclk`` tree.
 
 The trunk's stage length follows from the double-width wire at the slow corner. Taken as M5,
 the slowest of the three layers (9.65 ohm and 0.172 fF per micron at double width), a
-``BUFx16f`` stage of length L costs about 18.4 + 0.076 L + 0.00083 L^2 ps, which is least
-per micron at L = 150 um. On M6 and M7 at double width (about 6 ohm per micron) the optimum
-is about 190 um. At 256 um one stage and two stages of 128 um come within 5 ps of each other,
-and a repeater halfway would stand among the column A and B macros, so the trunk has one
-stage. At default width the same wire costs 0.44 ps per micron at its optimum of 100 um,
+``BUFx16f`` stage of length L costs about 18.4 + 0.076 L + 0.00083 L^2 ps before derates,
+which is least per micron at L = 150 um. On M6 and M7 at double width (about 6 ohm per
+micron) the optimum is about 190 um. Over 256 um two stages of 128 um save 8.8 ps on M5 and
+lose 1.5 ps on M6 and M7, so the trunk has one stage and no repeater among the column A and
+B macros. At default width the same wire costs 0.44 ps per micron at its optimum of 100 um,
 which is where the builder's own three repeaters of run 8 lay.
 
 The insertion is budgeted by segment at the slow corner, on the latest path, which runs
-through a gate cluster:
+through a gate cluster with a cluster buffer. The budgets are late arrivals with derates on
+the routed layout. They are the flow's rule-aware estimate on the clock tree database (see
+below) scaled by 0.92, the ratio between sign-off's extraction and the estimate that run 8's
+tree showed. That ratio is an assumption until the first routed layout of this tree measures
+it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 40
+   :widths: 46 16 16 22
 
    * - segment
+     - estimate (ps)
      - budget (ps)
      - set by
    * - pin to the output of the buffer at the centre
-     - 105
+     - 115.8
+     - 106
      - the port's driver into the pin buffer, and one 256 um stage
    * - root
+     - 27.7
      - 26
-     - a ``BUFx24`` driving the two level-1 buffers
-   * - four H-tree levels
-     - 112
-     - a ``BUFx12f`` and a double-width segment each, about 28 ps
-   * - cluster buffer
-     - 62
-     - a ``BUFx12f`` at the end of a level-4 net of up to 90 um of wire, driving up to 12
-       gate clones
+     - a ``BUFx24`` driving two level-1 buffers
+   * - levels 1 to 3 (four buffers)
+     - 91.1
+     - 84
+     - a ``BUFx12f`` and a double-width segment each
+   * - last-level buffer
+     - 27.3
+     - 25
+     - a ``BUFx24`` driving up to 15 cluster buffers
+   * - its wire and the cluster buffer
+     - 78.6
+     - 72
+     - up to 90 um of wire, and a ``BUFx12f`` driving up to 12 gate clones
    * - gate clone and its registers
-     - 40
+     - 39.7
+     - 37
      - an ``ICGx4`` driving at most 20 sinks within 24 um
+   * - total
+     - 380.3
+     - 350
+     -
 
-The total is 345 ps. A free register's path has a leaf buffer in place of the cluster
-buffer and no gate, and a gate clone that forms a cluster of its own is driven straight from
-a level-4 buffer, so the earliest registers come about one stage (30 to 60 ps) before the
-latest. Skew is budgeted at 70 ps.
+A free register's path has five levels and a leaf buffer in place of the cluster buffer and
+the gate. A gate clone that forms a cluster of its own skips the cluster buffer, so the
+earliest registers come about one cluster stage before the latest. The estimate reads 77.6 ps
+of skew, which scales to about 71 ps.
 
 The ``fe_`` registers at the west and the ``m_axis_`` registers at the east must arrive within
 44 ps of their mean (5% of the period). After the tree is built, a port register clocked more
-than 30 ps ahead of that mean gets a buffer ahead of its clock pin. Register delay lines gate
-their clock on their push enable, and idle PRACH branches gate off.
+than 30 ps ahead of that mean gets a buffer ahead of its clock pin. A port register later than
+the mean has no such remedy in the flow, and sign-off's ``clocks`` check measures it. Register
+delay lines gate their clock on their push enable, and idle PRACH branches gate off.
 
 The flow's placement estimate gives every clock wire the resistance of default-width M5, and
 cannot see the trunk's rule. Trees are therefore judged on the clock tree database with an
 estimate in which every net with a rule has its resistance scaled to the rule's M5 width
-(``make clock-parasitics``, then ``make check-clock-tree``). For run 8's tree, which had no
-wide net, this estimate on the clock tree database read 444.7 ps, and sign-off's extraction
-of the routed layout 408.1 ps.
+(``make clock-parasitics``, then ``make check-clock-tree``). It overstates a wide net that
+routes on M6 or M7. For run 8's tree, which had no wide net, this estimate on the clock tree
+database read 444.7 ps, and sign-off's extraction of the routed layout 408.1 ps. Pass or fail
+on the limits is decided on the routed layout.
 
 Power grid and layers
 ---------------------
