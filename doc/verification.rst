@@ -425,7 +425,8 @@ the bench that prints every stream handshake and every change of ``ahb_hreadyout
 On commit 167da45 (RTL of 0290861, the present cases) ``signoff run --only mutants`` caught
 27 of 30 mutants over all modules, with 2 more proved equivalent, and 18 of 20 in control
 logic (1 more proved equivalent). Mutant 102 is caught there. The survivors of that draw are
-2, 19, 25, 101 and 103.
+2, 19, 25, 101 and 103. On commit 3e71b0a (RTL of 4a5d5aa, twelve runs with ``bursts``) the
+class passed again with ``signoff`` 1.6d, with the same five survivors.
 
 .. list-table::
    :header-rows: 1
