@@ -68,15 +68,7 @@ foreach iterm $loads {
   $iterm connect $net
 }
 
-set tech [ord::get_db_tech]
-set widths {}
-set spacings {}
-foreach layer_name {M5 M6 M7} {
-  set layer [$tech findLayer $layer_name]
-  lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
-}
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+source [file join [file dirname [info script]] clock_rule.tcl]
 foreach trunk_net [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 }

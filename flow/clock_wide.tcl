@@ -4,19 +4,7 @@
 # resistance is a large share of each stage. Leaf nets, which end on registers, gates or
 # macros, keep the default width, as do the hclk nets.
 set block [ord::get_db_block]
-set rule [$block findNonDefaultRule clock_trunk]
-if {$rule eq "NULL"} {
-  set tech [ord::get_db_tech]
-  set dbu [$block getDbUnitsPerMicron]
-  set widths {}
-  set spacings {}
-  foreach layer_name {M5 M6 M7} {
-    set layer [$tech findLayer $layer_name]
-    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
-    lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
-  }
-  create_ndr -name clock_trunk -width $widths -spacing $spacings
-}
+source [file join [file dirname [info script]] clock_rule.tcl]
 
 set widened 0
 foreach net [$block getNets] {
