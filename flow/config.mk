@@ -131,8 +131,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # 121 of them on M6 at u_dl1's write-data pin edge, and the route after repair then stopped on
 # congestion (GRT-0116). From the same clock tree database, 5% held back (variant ga) routed
 # with none, and clocks on M4 to M7 with 15% (variant c4, run 6's layers) left 6
+# Run 9's first global route, with the double-width tree nets of the new clock tree, left 88
+# overflows at 5% (M6 72, M4 14, M2 2), again in the gcells at u_dl1's write-data pin edge
+# where usage ran one or two tracks over a capacity of 14 to 17, and the route after repair
+# stopped (GRT-0116); none of M5 to M7 is held back now
 export CLOCK_ROUTING_LAYERS   = M5-M7
-export UPPER_LAYER_ADJUSTMENT = 0.05
+export UPPER_LAYER_ADJUSTMENT = 0
 ifeq ($(FLOW_VARIANT),c4)
 export CLOCK_ROUTING_LAYERS   = M4-M7
 export UPPER_LAYER_ADJUSTMENT = 0.15
