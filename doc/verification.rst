@@ -1041,6 +1041,14 @@ Each was run on broken copies of the run 4 clock tree database (written under
    * - one scan input cut (floorplan check)
      - ``FAIL scan chains hold 26533 of 27912 scan flops``
 
+The check also prints the earliest and latest clock paths by stage, with the arrival at each
+driver's output. ``make clock-parasitics`` writes the estimate that judges a tree on its clock
+tree database (``tools/clock_parasitics.tcl``): the flow's placement estimate written as SPEF,
+with the resistance of every net that has a routing rule scaled to the rule's M5 width. It
+stops when a net with a rule is missing from the estimate. That guard fired once during its
+own development, when a count of the scaled nets left out nets whose rule keeps the default
+width, and it is not a sign-off check.
+
 On the unbroken database the clock tree check fails for real: ``core_clk`` insertion
 640.9 ps and skew 150.4 ps at the slow corner, 418.2 ps and 93.3 ps at the fast corner,
 against 350 ps and 80 ps. This is listed as open. On run 8's routed layout after the ECO it

@@ -43,3 +43,181 @@ through a copy of the configuration that points ``files.odb`` at one stage:
 So synthesis, the scan swap, stitching and the tree leave every register paired with
 ``signoff`` 1.6d, and the names that the release run could not pair (``comp_select``,
 ``holds_b``, ``section_length``) pair here.
+
+The clock tree
+--------------
+
+Every tree below was built from the same placement (this session's build of commit 4a5d5aa's
+RTL with the flow of d0f702e up to placement, eight threads). Each was measured on its clock
+tree database at SS with ``tools/check_clock_tree.tcl``, from an estimate in which each net
+with a routing rule has its resistance scaled to the rule's M5 width (``make
+clock-parasitics``, new in this run). Run 8's tree, which has no wide net, reads exactly as
+the flow's own placement estimate there: 444.7 ps and 96.4 ps, the figures of run 8's record.
+
+Run 8's tree, read by stage on its latest path (``clkbuf_*`` are the builder's buffers)::
+
+   wire14255/Y  wire14254/Y  wire14253/Y         40.8   79.0  116.3   three repeaters from the pin
+   clkbuf_regs_0_/Y                             159.0                 the free registers' driver
+   clkbuf_0_core_clk_regs/Y                     184.5                 their root
+   clkbuf_1_1_0 ... clkbuf_4_15_0 (five)        340.7                 about 31 ps a buffer
+   clkbuf_6_63_0_core_clk_regs/Y                386.9
+   clkbuf_leaf_414_core_clk_regs/Y              435.5
+   u_section/u_desc/u_macro/rclk                444.7
+
+The builder had clustered the 7,711 free clock pins into 708 leaves of about 11, which took
+six H-tree levels (segments of 52, 42, 26, 20, 14 and 10 um), against four for the 163
+clusters of gate clones. So the free registers, not the gated ones, were the latest, and the
+earliest register was a gated one at 348.3 ps, driven straight from a last-level buffer. Every
+H-tree stage cost 25 to 35 ps whatever its wire, and the three repeaters from the pin 116 ps.
+
+Three attempts, each changing one thing in run 8's tree (variants ``tk``, ``lv`` and ``lb``
+in ``flow/config.mk``), then the combination and its refinements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 12 12 28
+
+   * - tree
+     - latest (ps)
+     - skew (ps)
+     - hold buffers
+     - limiting segment
+   * - run 8's tree (``r8``)
+     - 444.7
+     - 96.4
+     - 9,291
+     - 13 stages on the free registers' path
+   * - own trunk, double width (``tk``)
+     - 425.0
+     - 96.1
+     - 8,985
+     - pin to root 143.0 against 161.9; the levels as before
+   * - free clusters of up to 30 within 50 um on a ``BUFx24`` (``lv``)
+     - 451.2
+     - 99.0
+     - 9,498
+     - five levels instead of six, but the leaf buffer now 76.5 ps over its wider cluster
+   * - late macro pins moved, by the leaf registers' mean (``lb``, first version)
+     - 450.4
+     - 102.2
+     - 9,526
+     - the PRACH workspace's clock 33.5 ps behind its new leaf driver
+   * - trunk, ``BUFx12f`` levels, double-width tree nets, gate clusters of 12 within
+       25 um, macro pins moved by timing (the new default, ``sp``)
+     - 380.3
+     - 77.6
+     - 8,896
+     - a last-level net of up to 90 um into a gate cluster's buffer (78.6 ps)
+
+The hold-buffer count follows the skew: 8,896 at 77.6 ps against 9,291 at 96.4 ps.
+
+Between the attempts, single changes were tried in scratch sessions from the same placement
+(tree only, no repair), each for a reason read off the tree above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 26
+
+   * - change to run 8's tree
+     - latest (ps)
+     - skew (ps)
+     - reading
+   * - two clustering levels (``-sink_clustering_levels 2``)
+     - 447.7
+     - 98.7
+     - the second cluster level adds the stage it saves in the H-tree
+   * - buffers by distance (100 um, branch points 40 um)
+     - 557.9
+     - 102.6
+     - four more stages on every path
+   * - ``-balance_levels``
+     - 444.1
+     - 95.1
+     - no change in depth
+   * - ``BUFx12f`` levels (lower intrinsic delay than ``BUFx12``)
+     - 417.6
+     - 88.1
+     - about 5 ps less a stage
+   * - ``BUFx16f`` levels
+     - 427.0
+     - 89.9
+     - stronger, but slower at these loads
+   * - ``BUFx12f`` levels under the trunk
+     - 398.6
+     - 88.2
+     - the gate clusters' buffers, up to 40 um across, now limit
+   * - and gate clusters of 12 within 25 um
+     - 395.1
+     - 79.0
+     -
+   * - and gate clusters of 8 within 20 um
+     - 405.7
+     - 96.2
+     - more clusters, a fifth level in the gates' tree
+   * - and 8 within 20 um, ``BUFx16f`` leaf buffers
+     - 409.4
+     - 99.9
+     -
+   * - 12 within 25 um, and double-width nets between tree buffers
+     - 372.7
+     - 69.7
+     - chosen; the full stage with its repairs reads 380.3 ps
+   * - the same with gate clusters of 8 within 25 um
+     - 373.1
+     - 66.0
+     - no gain on the latest path
+   * - the same with gate clusters of 6 within 20 um
+     - 393.3
+     - 89.6
+     - a fifth level in the gates' tree
+
+The clean-checkout run
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` started at 02:03 on a fresh clone of commit d0f702e,
+with an empty build folder, an empty HOME and the locked limits beside the clone. Synthesis
+took 5.5 minutes and gave a netlist that differs from this session's first build in the
+mapping of a few modules (the ABC results of ``u_fft/u_stage7`` among them), although the RTL
+changed only in assertions that synthesis drops. A second synthesis of the same RTL at two
+threads gave the clean run's netlist byte for byte, so the difference follows the RTL text,
+not the thread count. The clean run's placement therefore differs from the one the variants
+were judged on. Its tree, on its own clock tree database with the rule-aware estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - database
+     - latest (ps)
+     - earliest (ps)
+     - mean (ps)
+     - skew (ps)
+   * - clean run, SS
+     - 386.7
+     - 320.4
+     - 350.0
+     - 66.4
+
+It cloned the gates as before, widened 85 tree nets, moved no macro pin and delayed no leaf,
+and hold repair inserted 8,908 buffers.
+
+Global routing of the clean run then left 88 overflows with 5% of M5 to M7 held back (M6 72,
+M4 14, M2 2), all in the gcells at ``u_dl1``'s write-data pin edge, one or two tracks over
+capacities of 14 to 17::
+
+   violation type: Horizontal congestion
+       srcs: net:u_fft/dl1_wdata\[147\] net:u_fft/dl1_wdata\[92\] net:u_fft/dl1_wr_data\[361\] ...
+       comment: capacity:14 usage:16 overflow:2
+       bbox = (102.0300, 137.9400) - (102.6000, 138.5100)
+
+``repair_design`` inserted 644 buffers for 256 slew misses, and the incremental route after
+it stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+This session's own build, with 57 widened nets on its placement, had routed there with no
+overflow. Commit 8998914 holds none of M5 to M7 back. The clone was brought forward to that
+commit, which changes no stage before global routing, and ``make signoff`` was started again
+at 03:07. ORFS found synthesis, placement and the tree up to date and resumed at global
+routing, which then converged with no overflow (M2 47.7%, M3 42.5%, M4 27.7%, M5 15.6%, M6
+14.5%, M7 3.0%).
