@@ -221,3 +221,82 @@ commit, which changes no stage before global routing, and ``make signoff`` was s
 at 03:07. ORFS found synthesis, placement and the tree up to date and resumed at global
 routing, which then converged with no overflow (M2 47.7%, M3 42.5%, M4 27.7%, M5 15.6%, M6
 14.5%, M7 3.0%).
+
+Global routing after its repair ended at setup +0.8 ps and hold met with its 10 ps margin
+(flow's estimate over both corners), with 186 hold buffers (run 8: 641). Detailed routing
+then ran uncapped at 12 threads from 03:31:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - pass
+     - violations
+     - time
+     - run 8
+   * - 0
+     - 43,510
+     - 20 min 39 s
+     - 36,397
+   * - 1
+     - 8,388
+     - 21 min 43 s
+     - 4,389
+   * - 2
+     - 6,927
+     - 11 min 57 s
+     - 2,744
+   * - 3
+     - 1,869
+     - 7 min 23 s
+     - 64
+   * - 4 to 6
+     - 1,397, 1,136, 1,015
+     - about 3 min each
+     - 14, 13, 13
+   * - 7 to 15
+     - down by about 10% a pass to 363
+     - 2 to 4 min each
+     - 0 at pass 7
+
+Memory peaked at 47.8 GB with 1 GB in the swap file. At about 10% a pass the route would
+have needed some 50 more passes, beyond the router's limit of 64 and this session's time, so
+it was stopped at 05:12 after pass 15. The markers were not read out, because the router
+writes them only at its end. The route differs from run 8's in three ways, any of which may
+cause the slow end: the 85 double-width, double-spacing clock nets on M5 to M7, none of M5
+to M7 held back in global routing (so the global route promised the detailed router all of
+their tracks), and a new placement. The next route should write its markers after the third
+pass (``tools/drc_map.py``) to tell them apart.
+
+To measure the tree on a routed layout within the session, ``make finish ROUTE_LAST_PASS=1``
+then routed the same global route database with the router capped at two passes, as run 6
+did: 43,510 and then 8,388 violations, the same counts as the uncapped route's first two
+passes. The clock tree check on that layout, with the flow's own extraction
+(``6_final.spef``)::
+
+   clock      registers macros  earliest    latest      mean      skew
+   core_clk       27458      8     314.4     387.2     347.2      72.8     (slow)
+   core_clk       27458      8     225.8     299.2     251.8      73.4     (fast)
+   FAIL core_clk insertion 387.2 ps exceeds 350 ps at slow
+
+So skew is met at both corners, and insertion at the fast corner, but the slow corner's
+insertion is 37 ps over. The routed layout reads no lower than the rule-aware estimate of the
+clock tree database (386.7 ps), where run 8's tree had read 8% lower once routed. The budget
+of the Specification assumed that ratio (design review K2 and K7), and it did not hold.
+
+The latest path by segment at SS on the routed layout::
+
+   core_clk_trunk_buffer_0/Y          29.4   the port's driver and the pin buffer
+   core_clk_trunk_buffer_1/Y         108.5   one 256 um double-width stage, +79.2
+   clkbuf_regs_1_, clkbuf_0_..._regs 157.0   the free registers' driver and root
+   five H-tree levels (BUFx12f)      271.4   about 23 ps a level
+   clkbuf_5_21__f_..._regs/Y         297.2   last-level buffer
+   clkbuf_leaf_349_..._regs/Y        385.5   its net to a far leaf buffer, and the leaf, +88.3
+   u_reorder/rd_data_n[147]/CLK      387.2
+
+Against run 8's routed layout (408.1 ps), the trunk and the levels gained what the estimate
+promised: the root's output comes at 157.0 ps against run 8's 184.5 ps on its estimate, and
+the levels cost about 23 ps each against 31. The limit is now the last level: a ``BUFx24`` that
+drives up to 15 cluster or leaf buffers spread over about 50 by 40 um, so that the far ones
+see up to 60 ps of wire delay and a slow input slope before their own stage. The earliest
+register is a gated one whose cluster buffer lies next to its last-level buffer (314.4 ps).

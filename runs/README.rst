@@ -93,3 +93,13 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 0
      - 0
      - 120,102 standard cells routed, 20,355 um2
+   * - 9
+     - d0f702e (clean clone, flow to the tree), 8998914 (global routing on)
+     - clock tree variants on one placement; global routing; detailed routing stopped
+       unconverged after pass 15 (363); the same route capped at two passes; no sign-off
+     - +0.8 (global route estimate)
+     - 0
+     - met (global route estimate)
+     - 0 at 0% of M5 to M7 held back; 88 at 5%
+     - 363 uncapped (stopped); 8,388 capped
+     - 8,908 hold buffers after the tree (run 8: 9,291)
