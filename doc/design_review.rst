@@ -183,7 +183,9 @@ that covers it. Bench runs are named as in the Verification document.
      - Every budget is now a late arrival with derates, taken from the estimate and scaled by
        the ratio of extraction to estimate seen in run 8 (0.92), which the plan states as an
        assumption.
-     - run 9, clock tree check on the routed layout
+     - run 9, clock tree check on the routed layout: 387.2 ps at SS on a route capped at two
+       passes, no lower than the estimate's 386.7 ps, so the assumed ratio did not hold and
+       insertion stays open (``signoff/pending``)
    * - K3
      - Over 256 um on M5 two trunk stages are 8.8 ps faster than one, not within 5 ps.
      - low
@@ -219,4 +221,4 @@ that covers it. Bench runs are named as in the Verification document.
      - low
      - The estimate judges variants only. The limits are judged on the routed layout, and
        run 9 records the estimate against sign-off's extraction.
-     - run 9 record
+     - run 9 record: estimate 386.7 ps, the flow's extraction of the capped route 387.2 ps

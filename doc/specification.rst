@@ -762,7 +762,10 @@ it.
 A free register's path has five levels and a leaf buffer in place of the cluster buffer and
 the gate. A gate clone that forms a cluster of its own skips the cluster buffer, so the
 earliest registers come about one cluster stage before the latest. The estimate reads 77.6 ps
-of skew, which scales to about 71 ps.
+of skew, which scales to about 71 ps. Run 9's layout, routed with the router capped at two
+passes, read 387.2 ps and 72.8 ps at the slow corner with the flow's extraction, no lower than
+the estimate. The assumed ratio therefore did not hold, and this plan leaves insertion 37 ps
+over its limit, in the last level's nets (run 9 record).
 
 The ``fe_`` registers at the west and the ``m_axis_`` registers at the east must arrive within
 44 ps of their mean (5% of the period). After the tree is built, a port register clocked more
