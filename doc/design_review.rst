@@ -221,4 +221,4 @@ that covers it. Bench runs are named as in the Verification document.
      - low
      - The estimate judges variants only. The limits are judged on the routed layout, and
        run 9 records the estimate against sign-off's extraction.
-     - run 9 record: estimate 386.7 ps, the flow's extraction of the capped route 387.2 ps
+     - run 9 record: estimate 386.7 ps, sign-off's extraction of the capped route 387.2 ps

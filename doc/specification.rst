@@ -763,7 +763,7 @@ A free register's path has five levels and a leaf buffer in place of the cluster
 the gate. A gate clone that forms a cluster of its own skips the cluster buffer, so the
 earliest registers come about one cluster stage before the latest. The estimate reads 77.6 ps
 of skew, which scales to about 71 ps. Run 9's layout, routed with the router capped at two
-passes, read 387.2 ps and 72.8 ps at the slow corner with the flow's extraction, no lower than
+passes, read 387.2 ps and 72.8 ps at the slow corner with sign-off's extraction, no lower than
 the estimate. The assumed ratio therefore did not hold, and this plan leaves insertion 37 ps
 over its limit, in the last level's nets (run 9 record).
 

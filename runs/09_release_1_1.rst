@@ -279,6 +279,11 @@ passes. The clock tree check on that layout, with the flow's own extraction
    core_clk       27458      8     225.8     299.2     251.8      73.4     (fast)
    FAIL core_clk insertion 387.2 ps exceeds 350 ps at slow
 
+``make eco-parasitics`` (``signoff run --only parasitics``, 3 of 3 items, 478 s) then wrote
+sign-off's SPEF of each corner, and the check on it gave the same figures to 0.1 ps at both
+corners. The rule-aware estimate of the clock tree database had read 386.7 ps at SS, so on
+this tree the estimate and sign-off's extraction of the routed layout differ by 0.5 ps.
+
 So skew is met at both corners, and insertion at the fast corner, but the slow corner's
 insertion is 37 ps over. The routed layout reads no lower than the rule-aware estimate of the
 clock tree database (386.7 ps), where run 8's tree had read 8% lower once routed. The budget
