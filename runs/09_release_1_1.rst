@@ -42,7 +42,12 @@ through a copy of the configuration that points ``files.odb`` at one stage:
 
 So synthesis, the scan swap, stitching and the tree leave every register paired with
 ``signoff`` 1.6d, and the names that the release run could not pair (``comp_select``,
-``holds_b``, ``section_length``) pair here.
+``holds_b``, ``section_length``) pair here. Later in the session the class passed in the same
+way on ``5_1_grt.odb`` of this build (742 s) and on the final database of the clean run's
+capped route (``6_final.odb``, 809 s, 2 of 85,999 points on random cycles). Neither the ECO
+stage nor a full sign-off ran, so the two places left for the release run's failure are the
+ECO's database and the class as it runs beside the other classes of a full run. Each check
+here ran alone at two jobs, where the release run's took 4,668 s at eight.
 
 The clock tree
 --------------
@@ -305,3 +310,17 @@ the levels cost about 23 ps each against 31. The limit is now the last level: a 
 drives up to 15 cluster or leaf buffers spread over about 50 by 40 um, so that the far ones
 see up to 60 ps of wire delay and a slow input slope before their own stage. The earliest
 register is a gated one whose cluster buffer lies next to its last-level buffer (314.4 ps).
+
+.. image:: ulfe_run9_capped.png
+   :width: 400
+   :alt: run 9's layout routed with the router capped at two passes (make image IMAGE_STAGE=6_final IMAGE_WIRES=1)
+
+Not run
+-------
+
+The ECO stage, the hand-off views and ``signoff run`` in full were not run on run 9: its only
+routed layout is the capped one, with 8,388 router violations, on which routing, DRC and LVS
+would fail and timing rests on shorted wires. The committed views and ``runs/signoff.csv``
+remain run 8's. The project's other layout checks (scan shift, four-state reset, outline,
+threshold voltage, slices, views) were not run on run 9. Sign-off's ``rtl`` class did run,
+alone, on the capped layout's final database, and passed.
