@@ -1,12 +1,12 @@
 # The core clock enters at the south-west corner. A buffered trunk carries it to the centre of
 # its sinks, where the tree builder starts (CTS_ARGS names core_clk_trunk in -clk_nets). The
-# trunk's wires take a double-width, double-spacing rule on M5 to M7, and the stage length
-# comes from that wire's delay at the slow corner (Specification, 'Clock tree'): one stage
-# from the pin to the centre.
+# trunk's wires take the clock rule (flow/clock_rule.tcl). TRUNK_STAGE_LENGTH in um sets the
+# longest stage; the stages divide the path from the pin to the centre equally.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_master [[ord::get_db] findMaster [expr {[info exists ::env(TRUNK_BUFFER)] ? $::env(TRUNK_BUFFER) : "BUFx16f_ASAP7_75t_SL"}]]
-set stage_length [expr {[info exists ::env(TRUNK_STAGE_LENGTH)] ? $::env(TRUNK_STAGE_LENGTH) : 300} * $dbu]
+# stage length in um; the parentheses matter, since expr would otherwise scale only the default
+set stage_length [expr {([info exists ::env(TRUNK_STAGE_LENGTH)] ? $::env(TRUNK_STAGE_LENGTH) : 300) * $dbu}]
 
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]

@@ -1,8 +1,8 @@
-# Upper levels of the core clock tree on the trunk's double-width, double-spacing rule. Nets
+# Upper levels of the core clock tree on the trunk's clock rule (flow/clock_rule.tcl). Nets
 # between two tree buffers carry the clock over tens of microns (H-tree segments of 20 to
-# 50 um, and up to 90 um from a level-4 buffer to its cluster buffers), so their wire
-# resistance is a large share of each stage. Leaf nets, which end on registers, gates or
-# macros, keep the default width, as do the hclk nets.
+# 50 um, and up to 90 um from a level-4 buffer to its cluster buffers); double spacing keeps
+# their coupling low. Leaf nets, which end on registers, gates or macros, keep the default
+# rule, as do the hclk nets.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_rule.tcl]
 
@@ -31,4 +31,4 @@ foreach net [$block getNets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr widened
 }
-puts "clock_wide: $widened core clock nets between tree buffers on the double-width rule"
+puts "clock_wide: $widened core clock nets between tree buffers on the clock rule"

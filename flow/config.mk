@@ -79,13 +79,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/check_slices.tcl
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 # The tree of the Specification's Clock tree section. A trunk of its own carries the clock from
-# the corner pin to the sinks' centre on a double-width wire (flow/clock_trunk.tcl); the builder
-# starts below it with fast BUFx12f levels; the nets between tree buffers take the trunk's rule
-# (flow/clock_wide.tcl); gate clones are clustered at most 12 within 25 um; a late macro clock
-# pin is moved to the nearby leaf that clocks it earliest (flow/leaf_balance.tcl). The builder
-# is not asked to repair the net from the trunk to its root (-repair_clock_nets), which it would
-# estimate as default-width M5
+# the corner pin to the sinks' centre in two stages of about 144 um (flow/clock_trunk.tcl); the
+# builder starts below it with fast BUFx12f levels; the trunk and the nets between tree buffers
+# take the clock rule, default width at double spacing (flow/clock_rule.tcl, flow/clock_wide.tcl);
+# gate clones are clustered at most 12 within 25 um; a late macro clock pin is moved to the
+# nearby leaf that clocks it earliest (flow/leaf_balance.tcl). The builder is not asked to
+# repair the net from the trunk to its root (-repair_clock_nets).
+# Trunk stages on run 9's placement, latest register arrival at SS with the flow's estimate
+# (leaf_balance's figure): one stage of 287 um 453.8 ps, two stages 432.5 ps, three stages
+# 442.4 ps, two stages of BUFx24 447.7 ps
 export CLOCK_TRUNK            = 1
+export TRUNK_STAGE_LENGTH     = 150
 export CLOCK_WIDE             = 1
 export LEAF_BALANCE           = 1
 export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets {core_clk_trunk hclk}
@@ -131,7 +135,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_ste
 # 121 of them on M6 at u_dl1's write-data pin edge, and the route after repair then stopped on
 # congestion (GRT-0116). From the same clock tree database, 5% held back (variant ga) routed
 # with none, and clocks on M4 to M7 with 15% (variant c4, run 6's layers) left 6
-# Run 9's first global route, with the double-width tree nets of the new clock tree, left 88
+# Run 9's first global route, with the double-width tree nets of its clock tree, left 88
 # overflows at 5% (M6 72, M4 14, M2 2), again in the gcells at u_dl1's write-data pin edge
 # where usage ran one or two tracks over a capacity of 14 to 17, and the route after repair
 # stopped (GRT-0116); none of M5 to M7 is held back now
