@@ -92,6 +92,9 @@ export CLOCK_TRUNK            = 1
 export TRUNK_STAGE_LENGTH     = 150
 export CLOCK_WIDE             = 1
 export LEAF_BALANCE           = 1
+# flow/star_split.tcl, off: on run 9's placement with two trunk stages it split 20 of 28
+# last-level star nets with 37 buffers and read 433.0 ps latest against 432.5 ps without
+export STAR_SPLIT             = 0
 export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets {core_clk_trunk hclk}
 # variant r8, for comparison: run 8's tree. Gate clones as above, the builder's own repeaters
 # from the pin and BUFx12 levels. Variants tk, lv and lb each change one thing in it

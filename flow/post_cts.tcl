@@ -1,3 +1,6 @@
+if {[info exists ::env(STAR_SPLIT)] && $::env(STAR_SPLIT)} {
+  source [file join [file dirname [info script]] star_split.tcl]
+}
 if {[info exists ::env(CLOCK_WIDE)] && $::env(CLOCK_WIDE)} {
   source [file join [file dirname [info script]] clock_wide.tcl]
 }
