@@ -95,6 +95,10 @@ export LEAF_BALANCE           = 1
 # flow/star_split.tcl, off: on run 9's placement with two trunk stages it split 20 of 28
 # last-level star nets with 37 buffers and read 433.0 ps latest against 432.5 ps without
 export STAR_SPLIT             = 0
+# flow/leaf_relocate.tcl, off: on the same database it moved 16 of 48 last-level buffers by
+# 15 to 73 um onto their loads and read 434.2 ps latest, the next far star in the SRAM
+# channels taking the latest path
+export LEAF_RELOCATE          = 0
 export CTS_ARGS               = -sink_clustering_enable -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL -macro_clustering_size 12 -macro_clustering_max_diameter 25 -clk_nets {core_clk_trunk hclk}
 # variant r8, for comparison: run 8's tree. Gate clones as above, the builder's own repeaters
 # from the pin and BUFx12 levels. Variants tk, lv and lb each change one thing in it

@@ -1,3 +1,6 @@
+if {[info exists ::env(LEAF_RELOCATE)] && $::env(LEAF_RELOCATE)} {
+  source [file join [file dirname [info script]] leaf_relocate.tcl]
+}
 if {[info exists ::env(STAR_SPLIT)] && $::env(STAR_SPLIT)} {
   source [file join [file dirname [info script]] star_split.tcl]
 }
