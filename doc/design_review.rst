@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work started, in three
-independent readings that had no part in writing it: ordinary operation, limits and errors
-and mode changes, and budgets. A second reading of the plan and the requirements followed
-(cases C1 to C5). The new clock tree of release 1.1 (Specification, Clock tree) was reviewed
-in the same way, from that section and the requirements alone (cases K1 to K7). Each row below
-is a fault with its failing case, the fix taken into the specification, and the test or run
-that covers it. Bench runs are named as in the Verification document.
+The plan was reviewed against the requirements before design work started, in three independent
+readings that had no part in writing it: ordinary operation, limits and errors and mode
+changes, and budgets. A second reading of the plan and the requirements followed (cases C1 to
+C5). The new clock tree of release 1.1 (Specification, Clock tree) was reviewed in the same
+way, from that section and the requirements alone (cases K1 to K7). Case K8 was found
+afterwards, in run 9's detailed-route markers. Each row below is a fault with its failing case,
+the fix taken into the specification, and the test or run that covers it. Bench runs are named
+as in the Verification document.
 
 .. list-table::
    :header-rows: 1
@@ -222,3 +223,13 @@ that covers it. Bench runs are named as in the Verification document.
      - The estimate judges variants only. The limits are judged on the routed layout, and
        run 9 records the estimate against sign-off's extraction.
      - run 9 record: estimate 386.7 ps, sign-off's extraction of the capped route 387.2 ps
+   * - K8
+     - The section gave the trunk and the tree nets double the default width on M5 to M7.
+       The kit's width tables allow on M5 only 0.024 um or 0.12 um and more, and on M6 and M7
+       only 0.032 um or 0.16 um and more, and the three layers take rectangles only. Run 9's
+       uncapped detailed route kept all 363 markers left after pass 15 as 'Rect Only' on M5,
+       on those nets, and did not converge.
+     - high
+     - The clock rule keeps the default widths at double spacing. The trunk, whose wire is
+       slower at default width, runs in two stages of about 144 um.
+     - run 10: the uncapped detailed route converged to no violation after pass 6

@@ -679,10 +679,10 @@ from the extracted parasitics of the routed layout.
 
 The tree is built in four parts, from the pin down.
 
-1. Trunk. A ``BUFx16f`` (SLVT) at the pin drives one wire to a second ``BUFx16f``, which the
-   tree builder places at the centre of the sinks' region and which drives the builder's two
-   roots. The wire runs about 256 um (145 um east and 113 um north) on M5 to M7 at double
-   width and double spacing (rule ``clock_trunk``).
+1. Trunk. A ``BUFx16f`` (SLVT) at the pin drives the clock in two equal stages, through a
+   second ``BUFx16f`` halfway, to a third at the centre of the sinks' region, which drives the
+   builder's two roots. The path runs 287 um (154 um east, then 133 um north) on M5 to M7
+   under the clock rule ``clock_trunk``: default width, double spacing.
 2. Levels. Below the centre the builder balances two H-trees, one over the register clock
    pins that no gate serves and one over the clock gates. Each starts at a ``BUFx24`` root
    and branches in two at every level through ``BUFx12f`` buffers, until a branch serves at
@@ -691,7 +691,7 @@ The tree is built in four parts, from the pin down.
    clusters of at most 12 within 25 um, which take four. The buffer at the end of the last
    level (``BUFx24``) drives up to 15 cluster buffers spread over about 50 by 40 um. Every
    net between two tree buffers, from the trunk down to the cluster buffers, takes the
-   trunk's rule. Leaf nets, which end on registers, gates or macros, keep the default width.
+   clock rule. Leaf nets, which end on registers, gates or macros, keep the default rule.
 3. Gates. Every clock gate is cloned before the tree is built, one clone (``ICGx4``, SLVT)
    for each cluster of at most 20 of its sinks within 24 um (half-perimeter), placed among
    them. A gate behind another gate is moved onto the parent's clock with the two enables
@@ -706,66 +706,75 @@ The tree is built in four parts, from the pin down.
    nearest and stays on the one that clocks it earliest. The register file's write clock
    stays on the ``hclk`` tree.
 
-The trunk's stage length follows from the double-width wire at the slow corner. Taken as M5,
-the slowest of the three layers (9.65 ohm and 0.172 fF per micron at double width), a
-``BUFx16f`` stage of length L costs about 18.4 + 0.076 L + 0.00083 L^2 ps before derates,
-which is least per micron at L = 150 um. On M6 and M7 at double width (about 6 ohm per
-micron) the optimum is about 190 um. Over 256 um two stages of 128 um save 8.8 ps on M5 and
-lose 1.5 ps on M6 and M7, so the trunk has one stage and no repeater among the column A and
-B macros. At default width the same wire costs 0.44 ps per micron at its optimum of 100 um,
-which is where the builder's own three repeaters of run 8 lay.
+The clock rule keeps the default widths because the kit allows no other width near them: its
+width tables give M5 0.024 um or 0.12 um and more, M6 and M7 0.032 um or 0.16 um and more,
+and the three layers take rectangles only. A plan with double-width nets (release 1.1's first
+plan, run 9) left its detailed route unconverged on 'Rect Only' markers on those nets
+(Design review, K8). At default width a ``BUFx16f`` stage of length L on M5 costs about
+18.4 + 0.076 L + 0.00166 L^2 ps before derates, least per micron near L = 105 um, which over
+287 um gives three stages as the model's choice by 4 ps. On the clock tree database with the
+flow's estimate, one stage read 453.8 ps at the latest register, two stages 432.5 ps, three
+stages 442.4 ps and two stages of ``BUFx24`` 447.7 ps, so the trunk has two.
 
-The insertion is budgeted by segment at the slow corner, on the latest path, which runs
-through a gate cluster with a cluster buffer. The budgets are late arrivals with derates on
-the routed layout. They are the flow's rule-aware estimate on the clock tree database (see
-below) scaled by 0.92, the ratio between sign-off's extraction and the estimate that run 8's
-tree showed. That ratio is an assumption until the first routed layout of this tree measures
-it.
+The insertion is budgeted at the slow corner by the segments below, as late arrivals with
+derates on the routed layout, on the latest path of the built tree. That path runs through a
+free register's leaf in the channel east of the south-east SRAM column, whose last-level
+buffer drives 13 cluster buffers at up to 90 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 16 16 22
+   :widths: 40 12 16 16 16
 
-   * - segment
-     - estimate (ps)
+   * - segment (stages on the latest path)
      - budget (ps)
+     - clock tree database, flow's estimate (ps)
+     - routed, sign-off's parasitics (ps)
      - set by
-   * - pin to the output of the buffer at the centre
-     - 115.8
-     - 106
-     - the port's driver into the pin buffer, and one 256 um stage
-   * - root
-     - 27.7
-     - 26
-     - a ``BUFx24`` driving two level-1 buffers
-   * - levels 1 to 3 (four buffers)
-     - 91.1
-     - 84
-     - a ``BUFx12f`` and a double-width segment each
-   * - last-level buffer
-     - 27.3
-     - 25
-     - a ``BUFx24`` driving up to 15 cluster buffers
-   * - its wire and the cluster buffer
-     - 78.6
-     - 72
-     - up to 90 um of wire, and a ``BUFx12f`` driving up to 12 gate clones
-   * - gate clone and its registers
-     - 39.7
-     - 37
-     - an ``ICGx4`` driving at most 20 sinks within 24 um
+   * - pin to the root's output (the port's driver, three trunk buffers, the split buffer
+       and the root)
+     - 110
+     - 193.7
+     - 159.1
+     - routed: five buffers at 21 to 26 ps, and 33 ps of trunk wire
+   * - root to the leaf driver's input (six level buffers and the last-level star)
+     - 150
+     - 205.1
+     - 195.3
+     - routed: six buffers at 17 to 24 ps, 24 ps of wire between them, and 55 ps on the
+       last-level star to the leaf driver
+   * - leaf driver
+     - 50
+     - 32.4
+     - 32.4
+     - a ``BUFx12f`` driving its registers
+   * - leaf wire
+     - 40
+     - 1.3
+     - 1.6
+     -
    * - total
-     - 380.3
      - 350
+     - 432.5
+     - 388.4
      -
 
-A free register's path has five levels and a leaf buffer in place of the cluster buffer and
-the gate. A gate clone that forms a cluster of its own skips the cluster buffer, so the
-earliest registers come about one cluster stage before the latest. The estimate reads 77.6 ps
-of skew, which scales to about 71 ps. Run 9's layout, routed with the router capped at two
-passes, read 387.2 ps and 72.8 ps at the slow corner with sign-off's extraction, no lower than
-the estimate. The assumed ratio therefore did not hold, and this plan leaves insertion 37 ps
-over its limit, in the last level's nets (run 9 record).
+The budgets hold only for a tree of eight buffers from the pin to the leaf driver at about
+25 ps each and short wires. The built tree has eleven ahead of the leaf driver, which take
+235 ps at the slow corner on the routed layout (run 10), so the first two segments are over. Two changes aimed at the far
+stars in the SRAM channels were tried on the same clock tree database and stay off
+(``flow/config.mk``): splitting a star's far loads onto buffers of their own
+(``STAR_SPLIT``) read 433.0 ps, and moving last-level buffers onto their loads
+(``LEAF_RELOCATE``) 434.2 ps. A lower-resistance trunk at the next legal widths (0.12 um on
+M5, 0.16 um on M6 and M7) reads 382.7 ps in the estimate, with its resistance scaled by the
+width and its capacitance left at M5's default. It is not in the plan: the global router
+stopped on it (GRT-0228) when the tree's clock nets were routed alone, and the platform's
+rule deck wants a via as wide as the M5 or M7 wire above it (run 10 record). The other way
+to the limit is a tree with fewer buffer stages, such as a scripted top with fewer levels.
+
+A free register's path has five levels and a leaf buffer. A gated register's path has four
+levels, a cluster buffer unless its clone forms a cluster of its own, and the gate, so the
+earliest registers are gated ones about one cluster stage ahead. On the clock tree database
+the estimate reads 71.1 ps of skew.
 
 The ``fe_`` registers at the west and the ``m_axis_`` registers at the east must arrive within
 44 ps of their mean (5% of the period). After the tree is built, a port register clocked more
@@ -773,13 +782,13 @@ than 30 ps ahead of that mean gets a buffer ahead of its clock pin. A port regis
 the mean has no such remedy in the flow, and sign-off's ``clocks`` check measures it. Register
 delay lines gate their clock on their push enable, and idle PRACH branches gate off.
 
-The flow's placement estimate gives every clock wire the resistance of default-width M5, and
-cannot see the trunk's rule. Trees are therefore judged on the clock tree database with an
-estimate in which every net with a rule has its resistance scaled to the rule's M5 width
-(``make clock-parasitics``, then ``make check-clock-tree``). It overstates a wide net that
-routes on M6 or M7. For run 8's tree, which had no wide net, this estimate on the clock tree
-database read 444.7 ps, and sign-off's extraction of the routed layout 408.1 ps. Pass or fail
-on the limits is decided on the routed layout.
+The flow's placement estimate gives every clock wire the resistance of default-width M5.
+With the clock rule at default width it sees the tree as routed apart from the layer:
+M6 and M7 have about 61% and 65% of M5's resistance per micron. ``make clock-parasitics``
+scales the resistance of a net with a rule to the rule's M5 width, which is now the default,
+so its estimate equals the flow's. For run 8's tree this estimate on the clock tree database
+read 444.7 ps and sign-off's extraction of the routed layout 408.1 ps; for run 10's, 432.5 ps
+and 388.4 ps. Pass or fail on the limits is decided on the routed layout.
 
 Power grid and layers
 ---------------------

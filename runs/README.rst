@@ -103,3 +103,14 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 0 at 0% of M5 to M7 held back; 88 at 5%
      - 363 uncapped (stopped); 8,388 capped
      - 8,908 hold buffers after the tree (run 8: 9,291)
+   * - 10
+     - 32aec20 (clean clone, ``make signoff``)
+     - clock tree, global routing, detailed routing uncapped to no violation, GDS; sign-off
+       ``routing`` and ``lvs`` pass on ``sp``; ECO stage and full sign-off not ended at the
+       time of writing
+     - +18.0 (ECO's timer, sign-off's parasitics)
+     - 0
+     - -1.8 before the ECO
+     - 0
+     - 0
+     - 118,685 standard cells routed, 20,246 um2; 8,883 hold buffers after the tree
