@@ -388,5 +388,22 @@ Beside the ECO stage, ``signoff run signoff/ulfe.toml --only routing,drc,lvs -D 
            fail pending/*: nothing fails under the pending row ulfe:routing: remove the row
            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
 
+   PASS  drc          3 of 3 items passed, 3698 s
+           note: the deck ran on 134 of the die's 667 windows; --seed draws others
+           note: 100535 markers lie in 18 rules that stock blocks break too, and are not judged
+
 Every item of ``routing`` passed, so the ``ulfe:routing`` row (run 9's unconverged route)
-was removed from ``signoff/pending``. The ``drc`` class had not ended when this was written.
+was removed from ``signoff/pending``. The clock rule's route is clean under sign-off's deck
+on the windows it drew.
+
+``signoff run signoff/ulfe.toml --only rtl -D variant=sp -j 2`` on the same routed database
+of the clean checkout::
+
+   PASS  rtl          7 of 7 items passed, 1262 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: not a full proof: 2 of 85999 compare points rest on 20000 random cycles
+                 (u_section.u_walk.complete[1], u_section.u_walk.payload[0])
+
+So the RTL pairs with a clean checkout's routed netlist before the ECO, as it did on run 9's
+databases. Left untested for the release run's failure of 1.0 are the ECO's database and the
+class run beside the other classes of a full ``signoff run``.
