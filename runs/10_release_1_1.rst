@@ -373,9 +373,41 @@ the SPEF annotation of its nets. The -452.5 ps is that estimate, not a real miss
 found 102 slew violations that the extracted layout does not have (0 before the swaps) and
 inserted 104 buffers in 101 nets. ``repair_timing -hold`` then inserted the 10 hold buffers
 that the misses needed (worst -1.84 ps to +5.2 ps), 115 cells in all, and 217 nets were
-routed again. Whether the 104 needless buffers cost setup is for sign-off's timing of
-``sp_eco`` to show. The fix belongs in ``flow/eco.tcl``: estimate or re-extract the nets of
-swapped cells before any repair, so that ``repair_design`` sees the layout's own slews.
+routed again.
+
+Two probes on the same database (the stage's script cut after the swaps, two threads) found
+the causes. The timer's worst slacks are kept up incrementally and were stale after the
+swaps; a full update read the true figures::
+
+   eco: after the swaps: setup -452.5, hold -1.8, 0 slew and 0 capacitance violations
+   worst slack max -452.5
+   eco: after the swaps, timing found in full: setup 18.0, hold -1.8, 0 slew and 0 capacitance violations
+   worst slack max 18.0
+   worst slack min -1.8
+
+And ``report_checks`` after the swaps found no path below +18.0 ps. So the setup figure was
+the timer's, and the slew misses were the resizer's own check under wire load models, which
+the timer with sign-off's parasitics did not see. The commit that follows this record changes
+``flow/eco.tcl``: the timing is found in full after the swaps, and in the branch that adds
+cells ``repair_design`` runs only if the timer counts a slew or capacitance miss, and setup
+repair only below the setup margin; hold repair runs as before. A third probe ran the changed
+script on the same database up to the count of changed cells::
+
+   eco: after the swaps: setup 18.0, hold -1.8, 0 slew and 0 capacitance violations
+   [INFO RSZ-0032] Inserted 6 hold buffers.        (hold -1.837 ps to +5.201 ps)
+   eco: 9 new or resized cells
+
+against 115 cells before the change. The probes were copies of ``flow/eco.tcl`` cut at those
+points, run through ORFS's ``run`` and not committed; the changed stage has not yet run to
+its route, its GDS or sign-off.
+
+The ECO's incremental detailed route swept the whole die: its first pass reached 90% at
+1,540 violations in 50 minutes at eight threads and 44 GB. At that pace the route, the final
+report, sign-off's parasitics of ``sp_eco``, the views and the full ``signoff run`` (about
+two and a half hours on this machine) could not end before the session did, and the route
+held the memory that the probes needed. ``make signoff`` was stopped at 20:00 in that route,
+with the fault above known. So run 10 has no ECO database, no views and no full sign-off;
+the committed views and ``runs/signoff.csv`` remain run 8's.
 
 Sign-off
 --------

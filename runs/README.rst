@@ -106,8 +106,8 @@ standard cells without macros (the eight macros add 18,443 um2).
    * - 10
      - 32aec20 (clean clone, ``make signoff``)
      - clock tree, global routing, detailed routing uncapped to no violation, GDS; sign-off
-       ``routing``, ``drc``, ``lvs`` and ``rtl`` pass on ``sp``; ECO stage and full sign-off
-       not ended at the time of writing
+       ``routing``, ``drc``, ``lvs`` and ``rtl`` pass on ``sp``; ECO stage stopped in its
+       route, no views, no full sign-off
      - +18.0 (ECO's timer, sign-off's parasitics)
      - 0
      - -1.8 before the ECO
