@@ -43,6 +43,10 @@ eco_report "before repair"
 source [file join [file dirname [info script]] eco_swap.tcl]
 set slew_target [expr {$::env(ECO_SLEW_LIMIT) * (1.0 - $::env(SLEW_MARGIN) / 100.0)}]
 eco_hold_swap $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $slew_target
+# the worst slacks are kept up incrementally and go stale after replace_cell: on run 10's
+# routed database three swaps left setup at +18.0 ps while the incremental figure read
+# -452.5 ps, so the timing is found in full before it is read
+sta::find_timing_cmd 1
 eco_report "after the swaps"
 set eco_route [expr {[sta::worst_slack -min] < 0 || [sta::worst_slack -max] < 0 ||
   [sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0}]
@@ -58,8 +62,17 @@ proc eco_add_and_route {before} {
   set block [ord::get_db_block]
   remove_fillers
   global_route -start_incremental
-  repair_design -slew_margin $::env(SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  # each repair runs only for a miss that the timer finds with sign-off's parasitics: the
+  # resizer's own slew check has no estimate here and falls back to wire load models
+  # (EST-0027), under which run 10's ECO found 102 slew misses that the layout does not have
+  # and added 104 buffers for them
+  sta::find_timing_cmd 1
+  if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+  }
+  if {[sta::worst_slack -max] < $::env(ECO_SETUP_MARGIN)} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 
   # only new and resized cells move: the rest is locked around legalisation
