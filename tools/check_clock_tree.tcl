@@ -213,34 +213,17 @@ foreach row $rows {
   puts "$clock earliest at $earliest_pin, latest at $latest_pin"
 }
 
-# stages of the earliest and latest clock paths, from the sink back to the port
+# stages of the earliest and latest clock paths: each driver's output, from the port to the sink
+source [file join [file dirname [file normalize [info script]]] clock_path.tcl]
 proc clock_stages {sink_name} {
-  set iterm [sta::sta_to_db_pin [get_pins $sink_name]]
   set stages {}
-  while {$iterm ne "NULL"} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} {
-      break
+  foreach pin_name [clock_path_pins $sink_name] {
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {![$iterm isOutputSignal]} {
+      continue
     }
-    set driver "NULL"
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver $candidate
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    set pin_name "[$inst getName]/[[$driver getMTerm] getName]"
     set arrival [get_property [get_pins $pin_name] arrival_max_rise]
-    set stages [linsert $stages 0 [list $pin_name [[$inst getMaster] getName] $arrival]]
-    set iterm "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [regexp {^(A|CLK)$} [[$input getMTerm] getName]]} {
-        set iterm $input
-      }
-    }
+    lappend stages [list $pin_name [[[$iterm getInst] getMaster] getName] $arrival]
   }
   return $stages
 }

@@ -20,38 +20,8 @@ set_propagated_clock [all_clocks]
 read_spef $::env(CHECKED_SPEF)
 sta::find_timing_cmd 1
 
-# walk back from the sink through each driver's clock input (A or CLK)
-set block [ord::get_db_block]
-set sink [get_pins -quiet $::env(CLOCK_SINK)]
-if {[llength $sink] != 1} {
-  error "CLOCK_SINK $::env(CLOCK_SINK) names [llength $sink] pins, not one"
-}
-set iterm [sta::sta_to_db_pin $sink]
-set pins [list $::env(CLOCK_SINK)]
-while {$iterm ne "NULL"} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    break
-  }
-  set driver "NULL"
-  foreach candidate [$net getITerms] {
-    if {[$candidate isOutputSignal]} {
-      set driver $candidate
-    }
-  }
-  if {$driver eq "NULL"} {
-    break
-  }
-  set inst [$driver getInst]
-  set pins [linsert $pins 0 "[$inst getName]/[[$driver getMTerm] getName]"]
-  set iterm "NULL"
-  foreach input [$inst getITerms] {
-    if {[$input isInputSignal] && [regexp {^(A|CLK)$} [[$input getMTerm] getName]]} {
-      set iterm $input
-      set pins [linsert $pins 0 "[$inst getName]/[[$input getMTerm] getName]"]
-    }
-  }
-}
+source [file join [file dirname [file normalize [info script]]] clock_path.tcl]
+set pins [concat [clock_path_pins $::env(CLOCK_SINK)] [list $::env(CLOCK_SINK)]]
 puts "clock_segments: [llength $pins] pins at $::env(CORNERS), parasitics [file tail $::env(CHECKED_SPEF)]"
 set previous 0.0
 foreach name $pins {
