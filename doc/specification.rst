@@ -768,8 +768,59 @@ stars in the SRAM channels were tried on the same clock tree database and stay o
 M5, 0.16 um on M6 and M7) reads 382.7 ps in the estimate, with its resistance scaled by the
 width and its capacitance left at M5's default. It is not in the plan: the global router
 stopped on it (GRT-0228) when the tree's clock nets were routed alone, and the platform's
-rule deck wants a via as wide as the M5 or M7 wire above it (run 10 record). The other way
-to the limit is a tree with fewer buffer stages, such as a scripted top with fewer levels.
+rule deck wants a via as wide as the M5 or M7 wire above it (run 10 record).
+
+The other way to the limit is a tree with fewer buffer stages. The builder splits the trunk's
+sinks into a register tree and a tree of the gate clones, and on run 10's clock tree
+database the register tree begins with two ``BUFx24`` in series, 1.1 um apart at the
+trunk's end: a split buffer that drives only the register tree's root (22.6 ps at the slow
+corner on the routed layout), then the root, which like the gates' root drives two level
+buffers. ``flow/tree_top.tcl`` (``TREE_TOP``, off) takes that split buffer out (1), or it
+and both roots (2), so that the trunk's last ``BUFx16f`` drives the four first-level
+buffers of the two trees. On the same placement, with the flow's estimate (run 10 record):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - tree (variant)
+     - latest (ps)
+     - earliest (ps)
+     - skew (ps)
+     - hold buffers
+   * - run 10's tree (``sp``)
+     - 432.5
+     - 361.3
+     - 71.1
+     - 8,883
+   * - split buffer out (``t1``)
+     - 428.3
+     - 351.8
+     - 76.5
+     - 8,622
+   * - split buffer and both roots out (``t2``)
+     - 410.2
+     - 334.3
+     - 76.0
+     - 8,442
+   * - ``t2`` with far star loads split (``t3``)
+     - 410.2
+     - 334.3
+     - 76.0
+     - 8,563
+   * - ``t2`` with last-level buffers moved onto their loads (``t4``)
+     - 406.4
+     - 334.1
+     - 72.3
+     - 8,156
+
+With the split buffer alone out, the free registers arrive a stage earlier and a gated
+register becomes the latest, so the latest arrival moves by only 4.2 ps; with both roots out
+as well, every path loses a stage. On ``t2`` and ``t4`` the latest path runs through the
+gates' tree: a level segment that needs two buffers, a last-level star of 43.4 ps to a gate
+cluster's buffer, that buffer (36.8 ps) and the gate (33.5 ps). The estimate read 44.1 ps
+above the routed layout for run 10's tree, so ``t4`` would route at about 362 ps if the
+difference held; none of these variants has been routed, so they are not in the plan.
 
 A free register's path has five levels and a leaf buffer. A gated register's path has four
 levels, a cluster buffer unless its clone forms a cluster of its own, and the gate, so the

@@ -61,7 +61,7 @@ export POST_PDN_TCL        = $(FLOW_DIR)/slices.tcl
 # side in legalization (the slice flops and tap cells keep none, flow/slice_padding.tcl). Run 6
 # tried it against the first detailed route's M2 violations: the first pass left 37,732
 # violations against sp's 36,751 (run 5), with 7% more global route wire, so sp stays
-ifneq ($(filter sp pd tk c4 ga r8 lb lv,$(FLOW_VARIANT)),)
+ifneq ($(filter sp pd tk c4 ga r8 lb lv t1 t2 t3 t4,$(FLOW_VARIANT)),)
 export SLICE_WRITE_GAP     = 1
 endif
 ifeq ($(FLOW_VARIANT),pd)
@@ -121,6 +121,22 @@ endif
 # variant lb: run 8's tree with the leaf step of flow/leaf_balance.tcl
 ifeq ($(FLOW_VARIANT),lb)
 export LEAF_BALANCE           = 1
+endif
+# variants t1 and t2: the project's tree with fewer stages at its top (flow/tree_top.tcl):
+# t1 takes out the builder's split buffer ahead of the register tree's root, t2 also both roots
+export TREE_TOP               = 0
+ifeq ($(FLOW_VARIANT),t1)
+export TREE_TOP               = 1
+endif
+ifneq ($(filter t2 t3 t4,$(FLOW_VARIANT)),)
+export TREE_TOP               = 2
+endif
+# variants t3 and t4: t2 with the far star loads split (t3) or the last-level buffers moved (t4)
+ifeq ($(FLOW_VARIANT),t3)
+export STAR_SPLIT             = 1
+endif
+ifeq ($(FLOW_VARIANT),t4)
+export LEAF_RELOCATE          = 1
 endif
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl

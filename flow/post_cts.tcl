@@ -1,3 +1,6 @@
+if {[info exists ::env(TREE_TOP)] && $::env(TREE_TOP)} {
+  source [file join [file dirname [info script]] tree_top.tcl]
+}
 if {[info exists ::env(LEAF_RELOCATE)] && $::env(LEAF_RELOCATE)} {
   source [file join [file dirname [info script]] leaf_relocate.tcl]
 }

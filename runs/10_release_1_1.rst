@@ -439,3 +439,95 @@ of the clean checkout::
 So the RTL pairs with a clean checkout's routed netlist before the ECO, as it did on run 9's
 databases. Left untested for the release run's failure of 1.0 are the ECO's database and the
 class run beside the other classes of a full ``signoff run``.
+
+Fewer stages at the top of the tree
+-----------------------------------
+
+The latest paths above spend most of their time in buffer stages, so the next probe took
+stages out where the tree has more than its wire or fan-out needs. Read from run 10's clock
+tree database (``openroad`` on ``4_cts.odb``, the loads of each net from the trunk's last
+buffer down)::
+
+   core_clk_trunk_buffer_2        BUFx16f at (145.2, 114.2)  net core_clk_trunk, 2 loads
+     clkbuf_regs_1_               BUFx24  at (145.3, 114.5)  1 load
+       clkbuf_0_core_clk_trunk_regs BUFx24 at (145.4, 115.6) 2 loads, level buffers 50 and 35 um away
+     clkbuf_0_core_clk_trunk      BUFx24  at (142.4, 114.2)  2 loads, level buffers 53 and 35 um away
+
+The builder splits the trunk's sinks into the register tree and the gate clones' tree, and
+puts a buffer ahead of the register tree's root that carries neither distance nor fan-out
+(22.6 ps at SS on the routed layout, above). Both roots then drive only two level buffers,
+a load that the trunk's last buffer can take itself. ``flow/tree_top.tcl`` (``TREE_TOP``)
+takes out the split buffer (1), or it and both roots (2), in ``flow/post_cts.tcl`` ahead of
+the clock rule, the leaf balance and the repairs; it then estimates the parasitics afresh,
+since a first version without that stopped the star split of ``t3`` with EST-0104.
+
+Each variant ran the clock tree stage from run 10's placement, at four threads beside the
+ECO stage's route, and was measured with the rule-aware estimate (``make
+clock-parasitics``) by ``make check-clock-tree`` at both corners. ``runs/10_tree_top/run.sh``
+holds those steps; ``t2`` and ``t4`` were run again after the fresh estimate was added
+and gave the same arrivals, with 8,442 and 8,156 hold buffers against 8,437 and 8,151.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - tree (variant)
+     - latest (ps)
+     - earliest (ps)
+     - skew (ps)
+     - FF latest (ps)
+     - hold buffers
+   * - run 10's tree (``tb`` above, ``sp``)
+     - 432.5
+     - 361.3
+     - 71.1
+     - not read
+     - 8,883
+   * - split buffer out (``t1``)
+     - 428.3
+     - 351.8
+     - 76.5
+     - 317.9
+     - 8,622
+   * - split buffer and both roots out (``t2``)
+     - 410.2
+     - 334.3
+     - 76.0
+     - 305.4
+     - 8,442
+   * - ``t2`` and far star loads split (``t3``, ``STAR_SPLIT``)
+     - 410.2
+     - 334.3
+     - 76.0
+     - 305.4
+     - 8,563
+   * - ``t2`` and last-level buffers moved onto their loads (``t4``, ``LEAF_RELOCATE``)
+     - 406.4
+     - 334.1
+     - 72.3
+     - 299.1
+     - 8,156
+
+With the split buffer alone out, the free registers gain a stage on the gated ones, and a
+gated register becomes the latest: the latest arrival moves by 4.2 ps. With both roots out
+every path is a stage shorter, and the latest arrival 22.3 ps earlier. The hold-buffer count
+falls with the stages (8,883 to 8,156), though the skew rises a little. The latest path of
+``t2``, by pin (``tools/clock_segments.tcl`` on its estimate)::
+
+   core_clk_trunk_buffer_2/Y                 150.0
+   clkbuf_1_0_0_core_clk_trunk/Y             178.8   +28.8
+   clkbuf_2_0_0_core_clk_trunk/Y             203.8   +25.0
+   clkbuf_2_0_1_core_clk_trunk/Y             231.5   +27.7   a second buffer on the same level
+   clkbuf_3_0_0_core_clk_trunk/Y             259.2   +27.7
+   clkbuf_4_1__f_core_clk_trunk/Y            291.8   +32.6   last level of the gates' tree
+   clkbuf_leaf_11_core_clk_trunk/A           335.2   +43.4   its star
+   clkbuf_leaf_11_core_clk_trunk/Y           372.0   +36.8   the gate cluster's buffer
+   u_fft/u_stage5/u_line_gate/u_icg_clone_69/GCLK  409.0   +37.0
+   u_fft/u_stage5/line[80][24]$_DFF_P_/CLK   410.2    +1.3
+
+The earliest register of ``t4`` sits behind a gate clone that forms a cluster of its own and
+hangs straight on a last-level buffer, one stage ahead of the latest. Run 10's estimate read
+44.1 ps above its routed layout; if that difference held, ``t4`` would route at about
+362 ps, still over 350 ps. None of these variants has been routed, so ``TREE_TOP`` stays off
+and the Specification lists them as attempts, not as the plan. A route of ``t4`` (clock tree
+to detailed routing, about four hours on this machine) is the next step on this cause.
