@@ -465,7 +465,9 @@ Each variant ran the clock tree stage from run 10's placement, at four threads b
 ECO stage's route, and was measured with the rule-aware estimate (``make
 clock-parasitics``) by ``make check-clock-tree`` at both corners. ``runs/10_tree_top/run.sh``
 holds those steps; ``t2`` and ``t4`` were run again after the fresh estimate was added
-and gave the same arrivals, with 8,442 and 8,156 hold buffers against 8,437 and 8,151.
+and gave the same arrivals, with 8,442 and 8,156 hold buffers against 8,437 and 8,151, and
+the committed script, run once on ``t2`` (commit 0398b10), gave ``t2``'s figures below at
+both corners and 8,442 hold buffers. ``t1`` and ``t3`` were not run again.
 
 .. list-table::
    :header-rows: 1
