@@ -100,8 +100,8 @@ as in the Verification document.
        of the two rails alternate every 5 um, so every bump lies on a strap of its own rail.
        Strap widths and pitch come from IR estimates at the sign-off power of run 6
        (Specification, Power grid and layers).
-     - sign-off ``ir`` on run 8's routed layout after its ECO: 1.31% on VDD and 1.05% on VSS
-       at 102.7 mW, against 2%
+     - sign-off ``ir`` on run 10's routed layout after its ECO (release 1.1): 1.41% on VDD
+       and on VSS at 100.7 mW, against 2% (run 8: 1.31% and 1.05%)
    * - R11
      - With burst-spaced symbols and back-pressure, the bank holding symbol n's sections is
        also needed for symbol n+2's phase factor.
@@ -122,15 +122,16 @@ as in the Verification document.
      - After the tree, a port register clocked more than 30 ps ahead of the port registers'
        mean at the slow corner gets a buffer ahead of its clock pin
        (``flow/port_clocks.tcl``), since the tree builder has no per-group target.
-     - sign-off ``clocks`` on run 8's routed layout after its ECO: port registers within
-       23.4 ps of their mean at SS, against 44.4 ps
+     - sign-off ``clocks`` on run 10's routed layout after its ECO (release 1.1): port
+       registers within 18.9 ps of their mean at SS, against 44.4 ps (run 8: 23.4 ps)
    * - R14
      - Five hold buffers on each of the SRAMs' 1,879 inputs would add about 9,000 cells.
      - low
      - SRAM clock pins are taken off before the tree and hung on the nearest register leaf.
-     - run 8: 9,291 hold buffers after the tree and 641 at global routing over the whole
-       design (flow's estimate), and sign-off hold met at every corner after the ECO's 14
-       threshold-voltage swaps (+2.0 ps at FF)
+     - run 10 (release 1.1): 8,883 hold buffers after the tree and 619 at global routing over
+       the whole design (flow's estimate), and sign-off hold met at every corner after the
+       ECO's 3 threshold-voltage swaps and 6 hold buffers (+2.5 ps at FF); run 8: 9,291, 641
+       and 14 swaps
    * - C1
      - Headers 10, 11 and 12 are queued and the strobe of 11 comes early. Symbol 11 is
        dropped before its header is used, so 12 meets header 11, and every later symbol

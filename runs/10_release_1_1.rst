@@ -406,8 +406,8 @@ The ECO's incremental detailed route swept the whole die: its first pass reached
 report, sign-off's parasitics of ``sp_eco``, the views and the full ``signoff run`` (about
 two and a half hours on this machine) could not end before the session did, and the route
 held the memory that the probes needed. ``make signoff`` was stopped at 20:00 in that route,
-with the fault above known. So run 10 has no ECO database, no views and no full sign-off;
-the committed views and ``runs/signoff.csv`` remain run 8's.
+with the fault above known, and the session ended without an ECO database, views or a full
+sign-off. The run went on in the next session on the same clone (below).
 
 Sign-off
 --------
@@ -440,6 +440,127 @@ So the RTL pairs with a clean checkout's routed netlist before the ECO, as it di
 databases. Left untested for the release run's failure of 1.0 are the ECO's database and the
 class run beside the other classes of a full ``signoff run``.
 
+The run's second part: the mended ECO stage, views and sign-off
+---------------------------------------------------------------
+
+The next session found the same machine with run 10's clone and its build folder intact:
+the routed database of ``sp`` and everything before it. Between the clone's commit 32aec20
+and commit e4ec7fa, the only changes to what ``make signoff`` runs were ``flow/eco.tcl`` (the
+mend above) and the project's check scripts in ``tools/``; the flow's files up to the route
+(``flow/config.mk``, the hooks, the constraints and the RTL) were the same. The clone was
+fast-forwarded to e4ec7fa and ``make signoff SIGNOFF_ARGS=--record`` started again at 21:43
+with an empty HOME, ``signoff`` 1.6d and the locked limits beside the clone. ORFS found
+every stage up to the GDS of ``sp`` up to date and ran none of them again, so the stages
+from the ECO on are the new part of the run. The views were committed in the main
+repository while the run's top ``make`` was held (SIGSTOP) after ``make views``, and the
+clone was fast-forwarded to that commit (3a5816c) before ``tools/run_signoff.sh`` began;
+that commit and the one before it (0398b10, dd4b59e: the tree-top probe, off, and
+documents) change nothing that the sign-off steps run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - step
+     - elapsed
+     - result
+   * - ``make eco-parasitics`` on ``sp``
+     - 14 min
+     - sign-off's SPEF at SS, TT and FF (``parasitics`` 3 of 3 in 848 s)
+   * - ECO: reading, swaps, hold repair, incremental global route
+     - about 10 min
+     - setup +18.0 ps, hold -1.8 ps at FF before; 3 swaps; after them, the timing found
+       in full, setup +18.0 and hold -1.8 ps; ``repair_timing -hold`` inserted 6 hold
+       buffers for 10 endpoints (-1.84 ps to +5.20 ps); no slew repair, since the timer
+       counted no slew miss; 9 cells changed, 18 nets to route again
+   * - ECO: detailed route, 8 threads
+     - pin access 12 min, then 1 h 51 min
+     - passes 0 to 3: 27 violations (56 min 52 s), 10 (52 min 8 s), 9 (59 s), 0 (54 s);
+       the router peaked at 47,338 MB with up to 5 GB in the swap file while clock tree
+       probes ran beside it
+   * - final report and GDS of ``sp_eco``
+     - about 15 min
+     - 118,694 standard cells without fill and taps, 20,246 um2; all 3,300 slice flops on
+       their sites
+   * - ``make eco-parasitics`` on ``sp_eco``
+     - 13 min
+     - ``parasitics`` 3 of 3 in 802 s
+   * - ``make views``
+     - 13 min
+     - LEF, netlist, SDC of both modes, Liberty at the slow and fast corners; the die is
+       289.571 x 229.181 um (run 8: 289.642 x 229.237), since the core is sized from the
+       synthesized area at 54% and run 10's synthesis gave a slightly smaller netlist
+
+The ECO's incremental route swept the whole die in its first two passes, as before, though
+only 18 nets had lost their wires: two passes of about 55 minutes each for a handful of
+markers. With the mend, the stage changed 9 cells where the first try changed 115.
+
+``tools/run_signoff.sh`` then ran on ``sp_eco`` from 01:00 to 02:13 (the lines are in
+``runs/10_signoff_excerpt.txt``, cut from the run's log). ``signoff run`` at eight jobs
+took 55 minutes and ended::
+
+   SIGNOFF PASS ulfe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``rtl`` passing in 3,208 s beside the other classes (7 of 7 items; 2 of 85,999 compare
+points rest on 20,000 random cycles, as before the ECO), ``routing`` and ``drc`` clean
+(the deck on 134 of 667 windows; 100,535 stock markers not judged), ``lvs`` 7 of 7, and
+``rebuilt`` 3 of 3 against the views committed at 3a5816c. So a clean checkout's layout,
+through the ECO, pairs with the RTL when every class runs together, which answers the open
+question of release 1.0's failed ``rtl``. Its figures, written to ``runs/signoff.csv``
+with ``--record``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - run 10 (``sp_eco``)
+     - run 8 (``sp_eco``)
+   * - setup slack, worst of every mode and corner
+     - +18.0 ps (``func``, SS)
+     - +6.6 ps
+   * - hold slack, worst
+     - +2.5 ps (FF)
+     - +2.0 ps
+   * - power
+     - 100.7 mW
+     - 102.7 mW
+   * - IR drop
+     - 1.41% on VSS, 1.41% on VDD
+     - 1.31%, 1.05%
+   * - signal wire
+     - 968,589 um, 1,304,835 vias
+     - 976,804 um
+   * - cells synthesized, placed
+     - 108,757; 118,694 without fill and taps
+     - 109,033; 120,102
+   * - cell area, die
+     - 20,246 um2; 66,364 um2
+     - 20,355 um2; 66,397 um2
+   * - port registers against their mean
+     - within 18.9 ps at SS (limit 44.4 ps)
+     - within 23.4 ps
+
+The project's own checks: the scan shift simulation on the routed netlist (16 chains, traced
+chains equal to the stitcher's list), the four-state reset check on the RTL and on the
+routed netlist, the outline (die aspect 1.264, 54.1% at floorplan, 59.3% routed), the
+threshold voltage share (25.8% SLVT), the slices (3,300 on their sites) and the hand-off
+views against the routed database all pass. The clock tree check fails at SS, as it did
+before the ECO, whose changes touched no clock net::
+
+   FAIL core_clk insertion 388.4 ps exceeds 350 ps at slow
+   ok   core_clk skew 70.9 ps at slow
+   ok   hclk insertion 183.5 ps at slow
+   ok   core_clk insertion 294.7 ps at fast
+   ok   core_clk skew 71.2 ps at fast
+
+``make signoff`` therefore ended ``signoff: 8 passed, 1 failed``. ``signoff run
+--release`` was not run: its fault entry for a clock pin moved off its leaf runs this same
+clock tree check, which fails on the unbroken database, so that entry cannot be judged until
+insertion is met (release 1.0's ``--release`` run failed there for the same reason). The
+layout picture of ``sp_eco`` is ``runs/ulfe_routed.png`` (``make image
+FLOW_VARIANT=sp_eco IMAGE_STAGE=6_final IMAGE_NAME=ulfe_routed IMAGE_WIRES=1``).
+
 Fewer stages at the top of the tree
 -----------------------------------
 
@@ -467,7 +588,8 @@ clock-parasitics``) by ``make check-clock-tree`` at both corners. ``runs/10_tree
 holds those steps; ``t2`` and ``t4`` were run again after the fresh estimate was added
 and gave the same arrivals, with 8,442 and 8,156 hold buffers against 8,437 and 8,151, and
 the committed script, run once on ``t2`` (commit 0398b10), gave ``t2``'s figures below at
-both corners and 8,442 hold buffers. ``t1`` and ``t3`` were not run again.
+both corners and 8,442 hold buffers. ``t1`` ran once, before the fresh estimate was
+added, and ``t3`` once, after it.
 
 .. list-table::
    :header-rows: 1

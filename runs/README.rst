@@ -104,13 +104,13 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 363 uncapped (stopped); 8,388 capped
      - 8,908 hold buffers after the tree (run 8: 9,291)
    * - 10
-     - 32aec20 (clean clone, ``make signoff``)
-     - clock tree, global routing, detailed routing uncapped to no violation, GDS; sign-off
-       ``routing``, ``drc``, ``lvs`` and ``rtl`` pass on ``sp``; ECO stage stopped in its
-       route, no views, no full sign-off
-     - +18.0 (ECO's timer, sign-off's parasitics)
+     - 32aec20 (clean clone, ``make signoff`` to GDS); the same clone at e4ec7fa and
+       3a5816c (ECO, views, sign-off) (``sp``, ``sp_eco``); release 1.1
+     - detailed routing uncapped, ECO with 3 swaps and 6 hold buffers, GDS, views, full
+       sign-off (SIGNOFF PASS); clock insertion 388.4 ps open
+     - +18.0
      - 0
-     - -1.8 before the ECO
+     - +2.5
      - 0
      - 0
-     - 118,685 standard cells routed, 20,246 um2; 8,883 hold buffers after the tree
+     - 118,694 standard cells routed, 20,246 um2; 8,883 hold buffers after the tree
