@@ -18,7 +18,7 @@ step() {
   fi
 }
 
-# the project's checks run beside the command, which leaves them cores, and report after it
+# the project's checks run beside the command, which leaves them three cores, and report after it
 project_checks() {
   step "scan shift on the routed netlist" tools/scan_shift/run.sh --chains $results/scan_chains.txt $results/6_final.v
   step "four-state reset on the RTL" tools/xcheck/run.sh rtl
@@ -36,7 +36,7 @@ project_checks >"$checks_log" 2>&1 &
 checks_job=$!
 
 # SIGNOFF_ARGS adds options, such as --record for the run whose figures the README gives
-step "signoff, every check" signoff run signoff/ulfe.toml -D variant=$variant -j 8 ${SIGNOFF_ARGS:-}
+step "signoff, every check" signoff run signoff/ulfe.toml -D variant=$variant -j 12 ${SIGNOFF_ARGS:-}
 
 wait $checks_job
 cat "$checks_log"
