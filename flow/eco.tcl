@@ -24,6 +24,9 @@ read_db $::env(ECO_ODB)
 source [file join [file dirname [info script]] net_names.tcl]
 
 source $::env(LAYER_PARASITICS_FILE)
+# the scan inputs' extra hold margin is for global routing alone; here sign-off's constraints
+# are timed, and they are not read yet
+set ::env(SCAN_IN_HOLD_MARGIN) 0
 source [file join [file dirname [info script]] pre_grt.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(ULFE_SDC)
