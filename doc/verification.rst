@@ -12,10 +12,10 @@ Testbench
 
 A run is a script of steps executed in order on the AHB side. Steps write and read registers,
 poll a register until a condition holds, start the front end on a list of entries, wait for the
-front end or for the stream, apply a reset, and set the ``tready`` pattern. The front end plays
-its entries concurrently, one sample at a time from a shared sample pool. The stream checker
-takes every handshake and compares it with the next expected message. Two monitors check the
-stream and AHB protocols in every cycle.
+front end or for the stream, apply a reset, stop ``core_clk`` and set the ``tready`` pattern.
+The front end plays its entries concurrently, one sample at a time from a shared sample pool.
+The stream checker takes every handshake and compares it with the next expected message. Two
+monitors check the stream and AHB protocols in every cycle.
 
 ``core_clk`` runs at the period given by ``+period_ns`` and ``hclk`` at 2.5 ns with an offset of
 0.37 ns, so the phase between them drifts. Both resets are low from time 0.
@@ -303,22 +303,24 @@ A step holds the operation in bits 159:152, flags in 151:128 and four operands `
      - entry ``a`` has sent ``b`` samples, ``d`` time-out in ``core_clk`` cycles
    * - 0x07
      - wait
-     - ``a`` ``core_clk`` cycles
+     - ``a`` ``core_clk`` cycles, or ``hclk`` cycles with flag 0
    * - 0x08
      - wait for stream
      - message ``a`` has received ``b`` beats, ``d`` time-out
    * - 0x09
      - core reset
      - ``core_rst_n`` low for ``a`` cycles, the checker skips to message group ``b``,
-       ``scan_mode`` high from the assertion until 8 cycles after the release when ``c`` is 1
+       ``scan_mode`` high from the assertion until 8 cycles after the release when ``c`` is 1.
+       With flag 0, ``a`` counts ``hclk`` cycles and the next step starts at the assertion
    * - 0x0A
      - AHB reset
      - ``hresetn`` low for ``a`` ``hclk`` cycles, the next step starts in the first cycle
        after the release
    * - 0x0B
      - ``tready``
-     - ``a`` mode (0 high, 1 low, 2 random, 3 low from beat ``d`` of message ``c``),
-       ``b[7:0]`` chance of high in 256, ``b[15:8]`` cycles each choice is held
+     - ``a`` mode (0 high, 1 low, 2 random, 3 low from beat ``d`` of message ``c``, 4 as 3
+       for ``b`` cycles), ``b[7:0]`` chance of high in 256, ``b[15:8]`` cycles each choice is
+       held
    * - 0x0C
      - check ``ahb_irq``
      - ``a`` level
@@ -327,10 +329,13 @@ A step holds the operation in bits 159:152, flags in 151:128 and four operands `
      - no ``m_axis_tvalid`` for ``a`` cycles
    * - 0x0E
      - wait for the end
-     - front end idle and every message received, ``a`` time-out
+     - front end idle and ``b`` messages received, ``a`` time-out
    * - 0x0F
      - IDLE transfer
      - BUSY with flag 18
+   * - 0x10
+     - core clock
+     - ``core_clk`` stopped low while ``a`` is 1, running while ``a`` is 0
    * - 0x7F
      - end
      - prints the figures with flag 0

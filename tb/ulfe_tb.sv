@@ -22,6 +22,7 @@ module ulfe_tb;
   localparam logic [7:0] OP_CHECK_QUIET = 8'h0D;
   localparam logic [7:0] OP_WAIT_DONE = 8'h0E;
   localparam logic [7:0] OP_IDLE = 8'h0F;
+  localparam logic [7:0] OP_CORE_CLOCK = 8'h10;
   localparam logic [7:0] OP_END = 8'h7F;
 
   localparam int F_ERROR = 0;
@@ -32,6 +33,7 @@ module ulfe_tb;
   localparam int F_UNTIL_NE = 16;
   localparam int F_RETRY_ERROR = 17;
   localparam int F_BUSY = 18;
+  localparam int F_HCLK = 0;
 
   localparam int E_STROBE = 0;
   localparam int E_CARRIER = 1;
@@ -46,6 +48,7 @@ module ulfe_tb;
   localparam int TREADY_LOW = 1;
   localparam int TREADY_RANDOM = 2;
   localparam int TREADY_ARMED = 3;
+  localparam int TREADY_TIMED = 4;
 
   localparam longint DEADLINE_CYCLES = 12000;
   localparam real HEADER_LEAD_NS = 110.0;
@@ -59,13 +62,16 @@ module ulfe_tb;
   logic hresetn = 1'b0;
   logic scan_mode = 1'b0;
   logic checks_on = 1'b0;
+  bit   core_clock_stopped = 1'b0;
 
+  // a stopped core_clk ends its high phase and stays low
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.8888;
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (core_clk || !core_clock_stopped)
+        core_clk = ~core_clk;
     end
   end
 
@@ -357,6 +363,8 @@ module ulfe_tb;
   int  tready_arm_message = 0;
   int  tready_arm_beat = 0;
   bit  tready_armed_low = 1'b0;
+  longint tready_low_cycles = 0;
+  longint tready_release_cycle = 0;
   logic [31:0] lfsr = 32'h1F2E3D4C;
   int  tready_count = 0;
 
@@ -479,10 +487,12 @@ module ulfe_tb;
         tvalid_seen = 1'b1;
       if (m_axis_tvalid && m_axis_tready)
         take_beat();
-      if (tready_mode == TREADY_ARMED && !tready_armed_low
+      if ((tready_mode == TREADY_ARMED || tready_mode == TREADY_TIMED) && !tready_armed_low
           && (out_message > tready_arm_message || (out_message == tready_arm_message && in_message
-                                                   && out_beat >= tready_arm_beat)))
+                                                   && out_beat >= tready_arm_beat))) begin
         tready_armed_low = 1'b1;
+        tready_release_cycle = core_cycle + tready_low_cycles;
+      end
     end
   end
 
@@ -498,6 +508,8 @@ module ulfe_tb;
       end
       TREADY_ARMED:
         m_axis_tready <= !tready_armed_low;
+      TREADY_TIMED:
+        m_axis_tready <= !tready_armed_low || core_cycle >= tready_release_cycle;
       default:
         m_axis_tready <= 1'b1;
     endcase
@@ -687,7 +699,10 @@ module ulfe_tb;
           pc++;
         end
         OP_WAIT_CORE: begin
-          wait_core(longint'(op[127:96]));
+          if (op[128 + F_HCLK])
+            repeat (int'(op[127:96])) hclk_edge();
+          else
+            wait_core(longint'(op[127:96]));
           hclk_edge();
           pc++;
         end
@@ -712,20 +727,32 @@ module ulfe_tb;
           while (out_message < message_count
                  && int'(expected[message_word[out_message]][39:32]) < int'(op[95:64]))
             out_message++;
-          wait_core(longint'(op[127:96]));
-          hclk_edge();
-          #0.63;
-          core_rst_n = 1'b1;
 
-          // scan_mode falls only after the synchronizer has released as well, and the next step
-          // still starts in the first hclk cycle after the release
-          if (scan_mode)
+          // a reset held for hclk cycles runs beside the next steps, which may stop core_clk
+          if (op[128 + F_HCLK]) begin
             fork
               begin
-                wait_core(8);
-                scan_mode = 1'b0;
+                repeat (int'(op[127:96])) hclk_edge();
+                #0.63;
+                core_rst_n = 1'b1;
               end
             join_none
+          end else begin
+            wait_core(longint'(op[127:96]));
+            hclk_edge();
+            #0.63;
+            core_rst_n = 1'b1;
+
+            // scan_mode falls only after the synchronizer has released as well, and the next step
+            // still starts in the first hclk cycle after the release
+            if (scan_mode)
+              fork
+                begin
+                  wait_core(8);
+                  scan_mode = 1'b0;
+                end
+              join_none
+          end
           pc++;
         end
         OP_AHB_RESET: begin
@@ -741,7 +768,15 @@ module ulfe_tb;
           tready_arm_message = int'(op[63:32]);
           tready_arm_beat = int'(op[31:0]);
           tready_armed_low = 1'b0;
+          tready_low_cycles = longint'(op[95:64]);
           tready_mode = int'(op[127:96]);
+          pc++;
+        end
+        OP_CORE_CLOCK: begin
+          core_clock_stopped = op[96];
+          if (core_clk)
+            @(negedge core_clk);
+          hclk_edge();
           pc++;
         end
         OP_CHECK_IRQ: begin
@@ -762,10 +797,10 @@ module ulfe_tb;
         end
         OP_WAIT_DONE: begin
           limit = core_cycle + longint'(op[127:96]);
-          while (fe_busy || in_message || out_message < message_count) begin
+          while (fe_busy || in_message || out_message < int'(op[95:64])) begin
             core_edge();
             if (core_cycle > limit)
-              fail($sformatf("step %0d: %0d of %0d messages received, %0s", pc, out_message, message_count,
+              fail($sformatf("step %0d: %0d of %0d messages received, %0s", pc, out_message, op[95:64],
                              in_message ? "one in progress" : "none in progress"));
           end
           hclk_edge();

@@ -29,6 +29,7 @@ OP_CHECK_IRQ = 0x0C
 OP_CHECK_QUIET = 0x0D
 OP_WAIT_DONE = 0x0E
 OP_IDLE = 0x0F
+OP_CORE_CLOCK = 0x10
 OP_END = 0x7F
 
 # access flags
@@ -43,6 +44,7 @@ F_UNTIL_NE = 1 << 16
 F_RETRY_ERROR = 1 << 17
 F_BUSY = 1 << 18
 F_FIGURES = 1 << 0
+F_HCLK = 1 << 0
 
 # front-end entry flags
 E_STROBE = 1 << 0
@@ -55,7 +57,7 @@ M_CUT_REQUIRED = 1 << 1
 M_LAST_OF_SYMBOL = 1 << 2
 M_TIMED = 1 << 3
 
-TREADY_HIGH, TREADY_LOW, TREADY_RANDOM, TREADY_ARMED = range(4)
+TREADY_HIGH, TREADY_LOW, TREADY_RANDOM, TREADY_ARMED, TREADY_TIMED = range(5)
 
 ID = 0x000
 CTRL = 0x004
@@ -270,6 +272,8 @@ class Case:
         self.marks = 0
         self.group = 0
         self.messages = []
+        self.created = 0
+        self.waits_done = []
         self.batch_end = -1
         self.carrier_t0 = 0
         self.carrier_n = 0
@@ -339,7 +343,9 @@ class Case:
             flags = M_TIMED if self.timed else 0
             if n == len(fresh) - 1:
                 flags |= M_LAST_OF_SYMBOL
-            self.messages.append({'data': bytearray(data), 'group': self.group, 'entry': entry, 'flags': flags})
+            self.messages.append({'data': bytearray(data), 'group': self.group, 'entry': entry, 'flags': flags,
+                                  'serial': self.created})
+            self.created += 1
 
     def messages_of(self, entry):
         return [n for n, message in enumerate(self.messages) if message['entry'] == entry]
@@ -409,11 +415,17 @@ class Case:
     def wait_core(self, cycles):
         self.op(OP_WAIT_CORE, 0, cycles)
 
+    def wait_hclk(self, cycles):
+        self.op(OP_WAIT_CORE, F_HCLK, cycles)
+
+    def core_clock(self, running):
+        self.op(OP_CORE_CLOCK, 0, int(not running))
+
     def wait_out(self, message, beats, timeout=100000):
         self.op(OP_WAIT_OUT, 0, message, beats, 0, timeout)
 
-    def tready(self, mode, probability=0, message=0, beat=0, hold=1):
-        self.op(OP_TREADY, 0, mode, probability | hold << 8, message, beat)
+    def tready(self, mode, probability=0, message=0, beat=0, hold=1, cycles=0):
+        self.op(OP_TREADY, 0, mode, cycles if mode == TREADY_TIMED else probability | hold << 8, message, beat)
 
     def check_irq(self, level):
         self.op(OP_CHECK_IRQ, 0, level)
@@ -424,6 +436,7 @@ class Case:
     def wait_done(self, timeout=60000):
         self.feed_to(len(self.entries))
         self.op(OP_WAIT_DONE, 0, timeout)
+        self.waits_done.append((len(self.ops) - 1, self.created))
 
     def end(self, figures=False):
         self.op(OP_END, F_FIGURES if figures else 0)
@@ -458,10 +471,10 @@ class Case:
 
     # resets
 
-    def core_reset(self, hold=40, scan_mode=False):
+    def core_reset(self, hold=40, scan_mode=False, hclk=False):
         keep = self.model
         self.group += 1
-        self.op(OP_CORE_RESET, 0, hold, self.group, int(scan_mode))
+        self.op(OP_CORE_RESET, F_HCLK if hclk else 0, hold, self.group, int(scan_mode))
         fresh = model.UlfeModel()
         for name in ('symbol_index', 'halving', 'prach_halving', 'hdr_phase', 'status', 'irq_enable',
                      'prach_ctrl', 'prach_freq', 'prach_offset', 'descriptors'):
@@ -469,13 +482,17 @@ class Case:
         fresh.cycle = keep.cycle
         self.model = fresh
 
-    def ahb_reset(self, cut_entry, hold=4, in_flight=True):
+    def restart(self):
+        self.core_reset()
+        self.poll(COUNTER_ADDRESS['CNT_SYMBOLS'], 0, 0xFFFFFFFF, retry_error=True, timeout=16)
+
+    def ahb_reset(self, cut_entry, hold=4, in_flight=True, cut_required=True):
         keep = self.model
         self.op(OP_AHB_RESET, 0, hold)
         cut = self.messages_of(cut_entry)
-        seq = self.messages[cut[0]]['data'][6]
+        seq = self.messages[cut[0]]['data'][6] if cut else keep.seq
         if in_flight:
-            self.messages[cut[0]]['flags'] |= M_CUT_TOLERANT | M_CUT_REQUIRED
+            self.messages[cut[0]]['flags'] |= M_CUT_TOLERANT | (M_CUT_REQUIRED if cut_required else 0)
             self.messages[cut[0]]['flags'] &= ~M_TIMED
             seq += 1
             cut = cut[1:]
@@ -488,14 +505,23 @@ class Case:
         fresh.cycle = keep.cycle
         self.model = fresh
 
-    def overrun(self, entry):
+    def overrun(self, entry, cut_required=True):
         cut = self.messages_of(entry)
-        self.messages[cut[0]]['flags'] |= M_CUT_TOLERANT | M_CUT_REQUIRED
+        self.messages[cut[0]]['flags'] |= M_CUT_TOLERANT | (M_CUT_REQUIRED if cut_required else 0)
         self.messages[cut[0]]['flags'] &= ~M_TIMED
         for n in reversed(cut[1:]):
             del self.messages[n]
         for message in self.messages[cut[0] + 1:]:
             message['data'][6] = (message['data'][6] - len(cut) + 1) & 0xFF
+
+    def freed(self, entry):
+        gone = self.messages_of(entry)
+        if not gone:
+            return
+        for n in reversed(gone):
+            del self.messages[n]
+        for message in self.messages[gone[0]:]:
+            message['data'][6] = (message['data'][6] - len(gone)) & 0xFF
 
     # output
 
@@ -510,6 +536,11 @@ class Case:
     def write_files(self):
         self.check_prach_windows()
         assert self.ops[-1][0] == OP_END
+
+        # the messages built so far, less those that a cut or a reset took out later
+        for index, created in self.waits_done:
+            code, flags, a, _, c, d = self.ops[index]
+            self.ops[index] = (code, flags, a, sum(m['serial'] < created for m in self.messages), c, d)
         header = '// generated by %s' % COMMAND
         script = [header] + ['%02x%06x%08x%08x%08x%08x' % op for op in self.ops]
         (CASES / ('%s_script.hex' % self.name)).write_text('\n'.join(script) + '\n')
@@ -739,8 +770,6 @@ def run_strobes():
     case.read(CORE_STATE)
     case.end()
     return case
-
-
 def run_core_reset():
     case = Case('core_reset')
     table = message_table([[(1, 0, 120, 0x0500, 0), (2, 200, 64, 0x0500, 0)], [(3, 120, 80, 0x0501, 0)]])
@@ -811,8 +840,6 @@ def run_core_reset():
     case.read(CORE_STATE)
     case.end()
     return case
-
-
 # inside the core's scan of the skipped messages, see the verification document
 SCAN_RESET_CYCLES = 4800
 
@@ -913,8 +940,6 @@ def run_ahb_reset():
     case.read(BANK)
     case.end()
     return case
-
-
 def run_ahb():
     case = Case('ahb')
     table_even = [section(0x100 + n, 4 * n, 1 + n % 3, 0x0710 + n // 8, eom=n % 8 == 7 and n < 63)
@@ -1049,8 +1074,6 @@ def run_ahb():
     case.read(HDR_LEVEL)
     case.end()
     return case
-
-
 def run_overrun():
     case = Case('overrun', timed=False)
     table_even = message_table([[(1, 0, 100, 0x0800, 0), (2, 200, 64, 0x0800, 0), (3, 100, 100, 0x0800, 0)],
@@ -1090,8 +1113,6 @@ def run_overrun():
     case.read(BANK)
     case.end()
     return case
-
-
 def run_backpressure():
     case = Case('backpressure', timed=False)
     table_even = message_table([[(1, 0, 64, 0x0900, 0), (2, 128, 136, 0x0900, 0)], [(3, 64, 64, 0x0901, 0)]])
@@ -1123,8 +1144,6 @@ def run_backpressure():
     case.check_counters()
     case.end()
     return case
-
-
 def run_fullscale():
     case = Case('fullscale', frame=0xFF, subframe=15, slot_base=0)
     table_first = message_table([[(1, 9, 255, 0x0A00, 0), (6, 0, 9, 0x0A00, 0)], [(2, 0, 12, 0x0A01, 1)]])
