@@ -73,8 +73,14 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        head of the queue. ``HDR_LEVEL`` and ``CNT_HDR_STALE`` are read after strobes 14 and
        17, and ``STATUS.STALE``, cleared before strobe 17, is read after it. Symbols 12, 14
        and 18 bit-exact, counters, ``STATUS``, ``ahb_irq`` and its clearing by ``STATUS`` W1C.
-     - Framing (all five cases), Symbol headers (d = 0, stale, later symbol, empty queue,
-       ``symbolId`` above 13 at d = 0 and d >= 28), Registers (``STATUS``, ``IRQ_ENABLE``)
+       After a core reset, strobe 21 comes early in symbol 20, and strobes 22, 23 and 24 come
+       1,000 samples apart during its padding, followed by 1,200 samples. Once
+       ``CNT_NO_BANK`` shows their turns, ``BANK`` reads 0, ``CNT_EARLY`` 1 and
+       ``CNT_DROPPED_SYMBOLS`` 4, and symbols 25 and 26 are sent bit-exact.
+     - Framing (all five cases, four strobes during one padding), Symbol headers (d = 0,
+       stale, later symbol, empty queue, ``symbolId`` above 13 at d = 0 and d >= 28),
+       Descriptor banks (turns of padded and dropped symbols), Registers (``STATUS``,
+       ``IRQ_ENABLE``)
    * - ``core_reset``
      - ``core_rst_n`` applied while a message is on the stream and the next symbol is in the
        transform, after four configuration writes, then while a symbol arrives, after three.
@@ -221,7 +227,8 @@ latency.
   at one sample a cycle the front end waits in steps of eight cycles, which keeps the phase of
   the gap. In ``wrap`` the banks of symbols 1 and 4 are handed over only once ``CNT_NO_BANK``
   shows the turns of the symbols before them, which for symbol 4 is after its strobe but long
-  before its own turn.
+  before its own turn. The banks of symbols 25 and 26 of ``strobes`` are handed over in the
+  same way.
 * A symbol's sections from a PRACH branch are placed only where no buffer of that branch
   completes within 12,000 cycles after the symbol's last sample. The held sections of
   ``prach`` are the exception, and the samples of their later repetitions are sent only once

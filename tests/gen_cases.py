@@ -768,8 +768,55 @@ def run_strobes():
     case.read(STATUS)
     case.check_irq(0)
     case.read(CORE_STATE)
+    padding_strobes(case)
     case.end()
     return case
+
+
+def padding_strobes(case):
+    tables = [message_table([[(11, 0, 132, 0x0410, 0), (12, 132, 132, 0x0410, 0)]]),
+              message_table([[(13, 0, 200, 0x0411, 0)], [(14, 200, 64, 0x0412, 0)]])]
+
+    # strobe 21 is early in symbol 20, and 22 to 24 come during its padding
+    case.restart()
+    case.load_bank(0, tables[0], hand_over=False)
+    case.load_bank(1, tables[1], hand_over=False)
+    case.write(BANK, 3)
+    for count in (20, 21, 22):
+        case.push_header(count, 0.3 * count)
+    case.write(SYMBOL_INDEX, 20)
+    case.write(CTRL, 1)
+
+    start, _ = POOL.symbol(('normal', 3), 288)
+    padded = case.entry(start, 300, batch=True)
+    early = case.entry(POOL.junk, 1000)
+    during = [case.entry(POOL.junk + 1000 * n, 1000 if n < 4 else 1201) for n in (2, 3, 4)]
+    later = [case.symbol_entry(('normal', 4), 288, gap=8), case.symbol_entry(('normal', 5), 288, gap=3)]
+    case.mark(padded, early)
+    case.fe_start(padded, later[-1])
+    case.feed_to(during[0])
+    for count in (23, 24):
+        case.push_header(count, 0.3 * count, wait=True)
+    case.mark(during[1], during[2])
+
+    # banks go over again only once the turns of all five strobes have passed
+    case.feed_to(later[0])
+    case.poll(COUNTER_ADDRESS['CNT_NO_BANK'], case.model.counters['CNT_NO_BANK'], 0xFFFFFFFF)
+    case.read(BANK)
+    case.read(COUNTER_ADDRESS['CNT_EARLY'])
+    case.read(COUNTER_ADDRESS['CNT_DROPPED_SYMBOLS'])
+    for count in (25, 26):
+        case.push_header(count, 0.3 * count)
+    case.write(BANK, 3)
+    case.mark(*later)
+    case.fe_wait(later[-1])
+    case.wait_done()
+    case.check_counters()
+    case.read(STATUS)
+    case.read(BANK)
+    case.read(CORE_STATE)
+
+
 def run_core_reset():
     case = Case('core_reset')
     table = message_table([[(1, 0, 120, 0x0500, 0), (2, 200, 64, 0x0500, 0)], [(3, 120, 80, 0x0501, 0)]])
