@@ -136,8 +136,15 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        bank)
    * - ``backpressure``
      - Five symbols at one sample a cycle with random ``tready`` (35% to 78% high, held for 1
-       to 40 cycles). Bit-exact.
-     - Timing (beats wait unchanged)
+       to 40 cycles). Bit-exact. After a core reset, seven symbols at the carrier's pace with
+       ``tready`` low for 70,000 cycles from the first symbol's 11th beat. That message ends
+       with zero PRBs at its stated length and nothing else of the seven is sent. The first
+       bins of the third to the seventh symbols each find the previous symbol waiting for the
+       store (five overruns), and the last two symbols find their banks with the processor.
+       Two more symbols are then sent bit-exact. ``CNT_OVERRUN``, ``CNT_NO_BANK``, ``BANK``,
+       ``STATUS``.
+     - Timing (beats wait unchanged), Overrun (a stall of seven symbols), Concurrent requests
+       (``tready`` low for any length), Descriptor banks (turns after a stall)
    * - ``fullscale``
      - Clipped traffic and a full-scale square wave (counts 55 and 0) with ``HALVING`` 0x000
        then 0x9C3, ``PRACH_HALVING`` 0x00, phase factors with parts near -2 and 2, and a PRACH
@@ -228,15 +235,17 @@ latency.
   the gap. In ``wrap`` the banks of symbols 1 and 4 are handed over only once ``CNT_NO_BANK``
   shows the turns of the symbols before them, which for symbol 4 is after its strobe but long
   before its own turn. The banks of symbols 25 and 26 of ``strobes`` are handed over in the
-  same way.
+  same way. In ``backpressure`` the banks of the two symbols after the stall are handed over
+  2,000 cycles after the cut message has ended, since the turns of the stalled symbols follow
+  that end.
 * A symbol's sections from a PRACH branch are placed only where no buffer of that branch
   completes within 12,000 cycles after the symbol's last sample. The held sections of
   ``prach`` are the exception, and the samples of their later repetitions are sent only once
   the section has started.
 * A strobe that finds its bank still held for an earlier symbol in the same bank is given
   no hand-over, and a strobe during padding comes well inside the padding.
-* Final registers are read once the stream is complete and, in ``overrun``, after 8,000
-  quiet cycles.
+* Final registers are read once the stream is complete and, in ``overrun`` and after the
+  stall of ``backpressure``, after 8,000 quiet cycles.
 * The second ``hresetn`` of ``ahb_reset`` comes 4,800 cycles after the symbol's last sample.
   It must precede the symbol's first message on the stream, which leaves after the scan of
   the skipped messages. In the present design the scan runs from about 4,500 to 5,100

@@ -1189,8 +1189,71 @@ def run_backpressure():
     case.fe_wait(entries[-1])
     case.wait_done(timeout=120000)
     case.check_counters()
+    long_stall(case)
     case.end()
     return case
+
+
+# seven symbols at the carrier's pace
+STALL_CYCLES = 70000
+
+
+def long_stall(case):
+    table = message_table([[(21, 0, 132, 0x0920, 0), (22, 132, 132, 0x0920, 0)]])
+    counts = list(range(10, 19))
+
+    case.restart()
+    case.load_bank(0, table, hand_over=False)
+    case.load_bank(1, table, hand_over=False)
+    case.write(BANK, 3)
+    for count in counts[:3]:
+        case.push_header(count, -0.2 * count)
+    case.write(SYMBOL_INDEX, counts[0])
+    case.write(CTRL, 1)
+
+    # The first symbol is held by tready from its eleventh beat. The first bins of the third to
+    # the seventh each meet a symbol waiting for the store, so five overruns leave only the last
+    # two, which find no bank once the stream runs again. Two more symbols then go out whole.
+    stalled = [case.symbol_entry(('normal', 1 + n % 5), 288, carrier=True, wait=False, batch=n == 0)
+               for n in range(7)]
+    case.feed_to(stalled[1])
+    held = case.messages_of(stalled[0])[0]
+    case.tready(TREADY_TIMED, message=held, beat=11, cycles=STALL_CYCLES)
+    case.mark(stalled[0], stalled[1], stalled[2])
+    case.fe_start(stalled[0], stalled[-1])
+    for n in range(3, len(stalled)):
+        case.feed_to(stalled[n - 2])
+        case.push_header(counts[n], -0.2 * counts[n], wait=True)
+        case.mark(stalled[n])
+    case.fe_wait(stalled[-1], timeout=100000)
+    case.wait_out(held, 0xFFFFFFFF, timeout=100000)
+
+    # the turns of the stalled symbols follow the end of the cut message
+    case.wait_core(2000)
+
+    whole = [case.symbol_entry(('normal', 3), 288, batch=True), case.symbol_entry(('normal', 4), 288, gap=5)]
+    case.feed_to(whole[0])
+    case.read(BANK)
+    for count in counts[7:]:
+        case.push_header(count, -0.2 * count)
+    case.write(BANK, 3)
+    case.mark(*whole)
+    case.fe_start(whole[0], whole[-1])
+    case.fe_wait(whole[-1])
+    case.wait_done()
+    case.check_quiet(8000)
+
+    case.overrun(stalled[0])
+    case.freed(stalled[1])
+    case.model.counters['CNT_OVERRUN'] += len(stalled) - 2
+    case.model.status |= model.STATUS_OVERRUN
+    sent = case.model.counters['CNT_SYMBOLS']
+    case.model.counters['CNT_SYMBOLS'] = sent - 2
+    case.check_counters({'CNT_SYMBOLS': sent - 1})
+    case.read(STATUS)
+    case.read(BANK)
+
+
 def run_fullscale():
     case = Case('fullscale', frame=0xFF, subframe=15, slot_base=0)
     table_first = message_table([[(1, 9, 255, 0x0A00, 0), (6, 0, 9, 0x0A00, 0)], [(2, 0, 12, 0x0A01, 1)]])
