@@ -105,9 +105,13 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        bank opens with 62 skipped one-section messages, and ``hresetn`` comes for one cycle
        while the core scans them, with a later header still queued. Nothing of that symbol is
        sent, the stream stays quiet and ``HDR_LEVEL`` reads 0 from the first access after the
-       release. After re-arming once more, a symbol is sent bit-exact.
+       release. After re-arming once more, a symbol is sent bit-exact. After a core reset,
+       ``hresetn`` comes while symbol 46 waits for its samples, 1,000 samples after its
+       strobe. After re-arming at count 0, a strobe 300 cycles after the enable starts a
+       frame that is sent bit-exact, and counters and ``STATUS`` show no early strobe.
      - Clocks and resets (``hresetn`` low, seen in the core domain, with and without a
-       message in flight), Concurrent requests (first access after ``hresetn`` rises)
+       message in flight, with a frame open), Concurrent requests (first access after
+       ``hresetn`` rises), Framing (first strobe after ``CTRL.ENABLE``)
    * - ``ahb``
      - Reset values of every register, IDLE and BUSY without wait states, write and read
        back, nine back-to-back transfers, byte and halfword accesses, unaligned and unmapped

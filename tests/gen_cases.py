@@ -985,8 +985,45 @@ def run_ahb_reset():
     case.fe_wait(fifth)
     case.wait_done()
     case.read(BANK)
+    open_frame(case)
     case.end()
     return case
+
+
+def open_frame(case):
+    table = message_table([[(5, 0, 100, 0x0620, 0)], [(6, 100, 164, 0x0621, 0)]])
+
+    # hresetn while symbol 46 waits for its samples, then a whole symbol at count 0
+    case.restart()
+    case.load_bank(0, table, hand_over=False)
+    case.load_bank(1, table, hand_over=False)
+    case.write(BANK, 3)
+    case.push_header(46, 0.6)
+    case.write(SYMBOL_INDEX, 46)
+    case.write(CTRL, 1)
+    start, _ = POOL.symbol(('normal', 5), 288)
+    partial = case.entry(start, 1000, batch=True)
+    case.mark(partial)
+    case.fe_start(partial, partial)
+    case.fe_wait(partial)
+    case.ahb_reset(partial, hold=8, in_flight=False)
+
+    case.load_bank(0, table, hand_over=False)
+    case.write(BANK, 1)
+    case.push_header(0, -1.0)
+    case.write(SYMBOL_INDEX, 0)
+    case.write(CTRL, 1)
+    whole = case.symbol_entry(('normal', 0), 544, batch=True, gap=172)
+    case.mark(whole)
+    case.fe_start(whole, whole)
+    case.fe_wait(whole)
+    case.wait_done(timeout=20000)
+    case.check_counters()
+    case.read(STATUS)
+    case.read(BANK)
+    case.read(CORE_STATE)
+
+
 def run_ahb():
     case = Case('ahb')
     table_even = [section(0x100 + n, 4 * n, 1 + n % 3, 0x0710 + n // 8, eom=n % 8 == 7 and n < 63)
