@@ -91,10 +91,15 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        first reset, and ``HDR_LEVEL`` reads 0 from the access after the refused one. The
        second reset is applied with ``scan_mode`` high, so it reaches the core through the
        synchronizer's bypass. After it a symbol at count 29 finds bank 1, last handed over
-       before the first reset, with the processor and is not sent (``CNT_NO_BANK``).
-     - Clocks and resets (``core_rst_n`` low, seen in the AHB domain), Concurrent requests
-       (core access while the core is in reset, first core access after the release),
-       Descriptor banks (no bank)
+       before the first reset, with the processor and is not sent (``CNT_NO_BANK``). After a
+       third reset the core is enabled with a bank and a header on its side, and
+       ``core_rst_n`` is applied again while ``core_clk`` is stopped low. 20 ``hclk`` cycles
+       later ``CTRL``, ``BANK`` and ``HDR_LEVEL`` read 0, and a counter read and a
+       ``SYMBOL_INDEX`` write end with ERROR before ``core_clk`` runs again. After the
+       release and re-arming, a symbol is sent bit-exact.
+     - Clocks and resets (``core_rst_n`` low, seen in the AHB domain, asserted without
+       ``core_clk``), Concurrent requests (core access while the core is in reset, first
+       core access after the release), Descriptor banks (no bank)
    * - ``ahb_reset``
      - ``hresetn`` applied while the first message of a symbol is held by ``tready`` low and
        the next symbol is in the transform. ``ahb_irq`` falls, the access in the first cycle
@@ -220,7 +225,7 @@ Checks in every run
        cycle of ``hresetn``, ``ahb_hreadyout`` is high and ``ahb_irq`` low.
    * - AHB responses
      - Each transfer gets the response that the model gives. Class *reg* transfers, IDLE and
-       BUSY take no wait state.
+       BUSY take no wait state, and every transfer completes within 4,000 ``hclk`` cycles.
    * - deadline
      - With ``tready`` high, a symbol's last message ends within 12,000 cycles of its last
        sample.

@@ -885,8 +885,48 @@ def run_core_reset():
     case.wait_done()
     case.check_counters()
     case.read(CORE_STATE)
+    stopped_clock(case)
     case.end()
     return case
+
+
+def stopped_clock(case):
+    table = message_table([[(4, 30, 200, 0x0510, 0)]])
+
+    # core_rst_n while core_clk is stopped low, with a bank and a header on the core's side
+    case.restart()
+    case.load_bank(1, table, hand_over=False)
+    case.write(SYMBOL_INDEX, 33)
+    case.write(BANK, 2)
+    case.push_header(33, 0.9)
+    case.write(CTRL, 1)
+    case.read(CTRL)
+    case.core_clock(running=False)
+    case.core_reset(hold=100, hclk=True)
+    case.wait_hclk(20)
+    case.read(CTRL)
+    case.read(COUNTER_ADDRESS['CNT_SYMBOLS'], error=True)
+    case.read(BANK)
+    case.read(HDR_LEVEL)
+    case.write(SYMBOL_INDEX, 34, expect='ERROR', apply=False)
+    case.read(SYMBOL_INDEX)
+    case.core_clock(running=True)
+    case.poll(COUNTER_ADDRESS['CNT_SYMBOLS'], 0, 0xFFFFFFFF, retry_error=True, timeout=200)
+    case.read(CTRL)
+    case.read(CORE_STATE)
+
+    case.write(SYMBOL_INDEX, 33)
+    case.write(BANK, 2)
+    case.push_header(33, 0.9)
+    case.write(CTRL, 1)
+    symbol = case.symbol_entry(('normal', 2), 288, batch=True)
+    case.mark(symbol)
+    case.fe_start(symbol, symbol)
+    case.fe_wait(symbol)
+    case.wait_done()
+    case.check_counters()
+
+
 # inside the core's scan of the skipped messages, see the verification document
 SCAN_RESET_CYCLES = 4800
 
