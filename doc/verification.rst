@@ -129,12 +129,16 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        walks a full bank of 64 short sections, in which a skipped section closes a message and
        the end of the bank closes the last one, while the bank is read 384 times over AHB.
        ``CTRL.ENABLE`` cleared during that symbol, which is still sent, after which a strobe
-       is ignored and takes no header.
+       is ignored and takes no header. After a core reset, ``hresetn`` comes while ``tready``
+       holds the last 8 of 234 beats of the first of a symbol's four messages, and
+       ``tready`` rises 1,000 cycles later. ``BANK`` shows the bank as the core's meanwhile,
+       the message ends at its stated length, and no other message comes in 3,000 cycles.
      - Registers, Descriptor format (skipped sections, absent branch, full bank),
        Concurrent requests (write to a core-owned bank, full queue, back-to-back
        configuration writes, descriptor read while the core reads), Framing
        (``CTRL.ENABLE`` cleared), Main transform (``HALVING`` sampled at the first kept
-       sample)
+       sample), Clocks and resets (``hresetn`` seen in the core domain with a message's last
+       beats held)
    * - ``overrun``
      - Three symbols at one sample a cycle. ``tready`` falls during the first message of the
        first symbol and rises once ``STATUS.OVERRUN`` reads 1. That message ends with zero

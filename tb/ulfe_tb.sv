@@ -374,8 +374,11 @@ module ulfe_tb;
 
   task automatic start_message();
     logic [63:0] record;
-    if (out_message >= message_count)
+    // the run ends at the end of this time step, so nothing past the last record is read
+    if (out_message >= message_count) begin
       fail($sformatf("beat after the last of %0d expected messages", message_count));
+      return;
+    end
     record = expected[message_word[out_message]][63:0];
     message_length = int'(record[31:0]);
     message_entry = int'(record[47:40]);
@@ -465,6 +468,8 @@ module ulfe_tb;
     bit last;
     if (!in_message)
       start_message();
+    if (!in_message)
+      return;
     want = expected[word_pointer + out_beat][63:0];
     bytes = message_length - out_bytes > 8 ? 8 : message_length - out_bytes;
     keep = bytes == 8 ? 8'hFF : 8'((1 << bytes) - 1);

@@ -1196,8 +1196,47 @@ def run_ahb():
     case.read(STATUS)
     case.check_irq(0)
     case.read(HDR_LEVEL)
+    held_tail_reset(case)
     case.end()
     return case
+
+
+# tready holds the last 8 of a message's 234 beats
+HELD_TAIL_BEATS = 8
+
+
+def quarter_messages(eaxc):
+    return message_table([[(0x40 + n, 66 * n, 66, eaxc + n, 0)] for n in range(4)])
+
+
+def held_tail_reset(case):
+    case.restart()
+    case.load_bank(0, quarter_messages(0x0720), hand_over=False)
+    case.load_bank(1, quarter_messages(0x0730), hand_over=False)
+    case.write(BANK, 3)
+    case.push_header(4, 1.2)
+    case.write(SYMBOL_INDEX, 4)
+    case.write(CTRL, 1)
+    symbol = case.symbol_entry(('normal', 3), 288, batch=True)
+    case.feed_to(symbol + 1)
+    first = case.messages_of(symbol)[0]
+    beats = (len(case.messages[first]['data']) + 7) // 8
+
+    # hresetn while tready holds the message's last beats, then tready rises
+    case.mark(symbol)
+    case.tready(TREADY_ARMED, message=first, beat=beats - HELD_TAIL_BEATS)
+    case.fe_start(symbol, symbol)
+    case.wait_out(first, beats - HELD_TAIL_BEATS)
+    case.ahb_reset(symbol, cut_required=False)
+    case.read(BANK, expect=1)
+    case.wait_core(1000)
+    case.tready(TREADY_HIGH)
+    case.wait_out(first, 0xFFFFFFFF)
+    case.check_quiet(3000)
+    case.read(BANK)
+    case.read(CTRL)
+
+
 def run_overrun():
     case = Case('overrun', timed=False)
     table_even = message_table([[(1, 0, 100, 0x0800, 0), (2, 200, 64, 0x0800, 0), (3, 100, 100, 0x0800, 0)],
