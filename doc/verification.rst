@@ -144,9 +144,13 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        first symbol and rises once ``STATUS.OVERRUN`` reads 1. That message ends with zero
        PRBs at its stated length, the symbol's other messages are dropped and the second
        symbol is sent bit-exact. The third symbol finds its bank with the processor.
-       ``CNT_OVERRUN``, ``CNT_NO_BANK``, ``STATUS``, ``ahb_irq``.
-     - Overrun, Concurrent requests (``tready`` low for any length), Descriptor banks (no
-       bank)
+       ``CNT_OVERRUN``, ``CNT_NO_BANK``, ``STATUS``, ``ahb_irq``. After a core reset, the same
+       with four messages a symbol and ``tready`` low for 20,000 cycles from the last 8 of the
+       first message's 234 beats, so that the third symbol's first bin leaves the transform
+       meanwhile. That message ends at its stated length, the symbol's other three are
+       dropped and the second symbol is sent bit-exact.
+     - Overrun (also with a message's last beats held), Concurrent requests (``tready`` low
+       for any length), Descriptor banks (no bank)
    * - ``backpressure``
      - Five symbols at one sample a cycle with random ``tready`` (35% to 78% high, held for 1
        to 40 cycles). Bit-exact. After a core reset, seven symbols at the carrier's pace with

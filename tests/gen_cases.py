@@ -1274,8 +1274,41 @@ def run_overrun():
     case.check_counters({'CNT_SYMBOLS': case.model.counters['CNT_SYMBOLS'] - 1})
     case.read(STATUS)
     case.read(BANK)
+    held_tail_overrun(case)
     case.end()
     return case
+
+
+def held_tail_overrun(case):
+    case.restart()
+    case.load_bank(0, quarter_messages(0x0820), hand_over=False)
+    case.load_bank(1, quarter_messages(0x0830), hand_over=False)
+    case.write(BANK, 3)
+    for count in (24, 25, 26):
+        case.push_header(count, -0.3 * count)
+    case.write(SYMBOL_INDEX, 24)
+    case.write(CTRL, 1)
+    entries = [case.symbol_entry(('normal', 4), 288, batch=True), case.symbol_entry(('normal', 5), 288, gap=1),
+               case.symbol_entry(('normal', 1), 288, gap=2)]
+    case.feed_to(entries[1])
+    first = case.messages_of(entries[0])[0]
+    beats = (len(case.messages[first]['data']) + 7) // 8
+
+    # the third symbol's first bin leaves the transform while tready holds the first message's last beats
+    case.mark(*entries)
+    case.tready(TREADY_TIMED, message=first, beat=beats - HELD_TAIL_BEATS, cycles=20000)
+    case.fe_start(entries[0], entries[-1])
+    case.fe_wait(entries[-1])
+    case.wait_done(timeout=80000)
+    case.check_quiet(8000)
+    case.overrun(entries[0], cut_required=False)
+    case.model.counters['CNT_OVERRUN'] += 1
+    case.model.status |= model.STATUS_OVERRUN
+    case.check_counters({'CNT_SYMBOLS': case.model.counters['CNT_SYMBOLS'] - 1})
+    case.read(STATUS)
+    case.read(BANK)
+
+
 def run_backpressure():
     case = Case('backpressure', timed=False)
     table_even = message_table([[(1, 0, 64, 0x0900, 0), (2, 128, 136, 0x0900, 0)], [(3, 64, 64, 0x0901, 0)]])
