@@ -86,7 +86,7 @@ module ulfe #(
   logic ev_missing;
   logic ev_stale;
   logic ev_overrun;
-  logic ev_no_bank;
+  logic [12:0] ev_no_bank;
   logic ev_desc_error;
   logic ev_sent;
   logic ev_prach_done;

@@ -60,7 +60,7 @@ module ulfe_regs #(
   input  logic                          ev_missing,
   input  logic                          ev_stale,
   input  logic                          ev_overrun,
-  input  logic                          ev_no_bank,
+  input  logic [12:0]                   ev_no_bank,
   input  logic                          ev_desc_error,
   input  logic                          ev_sent,
   input  logic                          ev_prach_done

@@ -75,13 +75,14 @@ module ulfe_regs_core #(
   input  logic                          ev_missing,
   input  logic                          ev_stale,
   input  logic                          ev_overrun,
-  input  logic                          ev_no_bank,
+  input  logic [12:0]                   ev_no_bank,
   input  logic                          ev_desc_error,
   input  logic                          ev_sent,
   input  logic                          ev_prach_done
 );
 
   localparam int COUNTERS = 10;
+  localparam int NO_BANK  = 7;
 
   logic        ahb_reset;
   logic        core_reset;
@@ -108,6 +109,7 @@ module ulfe_regs_core #(
   logic [31:0] counter_value;
 
   logic [COUNTERS-1:0] event_pulse;
+  logic [12:0]         no_bank_count;
   logic [31:0]         counter [COUNTERS];
   logic [7:0]          status_event;
   logic [7:0]          status_pending;
@@ -261,13 +263,18 @@ module ulfe_regs_core #(
   end
 
   // counters
+  // a turn of dropped or freed symbols can find several without their banks at once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_pulse <= '0;
     end else begin
-      event_pulse <= {ev_prach_done, ev_desc_error, ev_no_bank, ev_overrun, ev_stale, ev_missing,
+      event_pulse <= {ev_prach_done, ev_desc_error, ev_no_bank != 13'd0, ev_overrun, ev_stale, ev_missing,
                       ev_dropped_symbol, ev_early, ev_dropped_sample, ev_sent};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    no_bank_count <= ev_no_bank;
   end
 
   always_ff @(posedge clk) begin
@@ -275,7 +282,7 @@ module ulfe_regs_core #(
       if (!rst_n) begin
         counter[index] <= 32'd0;
       end else if (event_pulse[index]) begin
-        counter[index] <= counter[index] + 32'd1;
+        counter[index] <= counter[index] + (index == NO_BANK ? 32'(no_bank_count) : 32'd1);
       end
     end
   end
