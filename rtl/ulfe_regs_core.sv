@@ -131,7 +131,9 @@ module ulfe_regs_core #(
 
   assign flush = core_reset || ahb_reset || ahb_release != 2'b11;
 
-  always_ff @(posedge clk) begin
+  // The set does not wait for a clock edge, because core_rst_n may come while core_clk is
+  // stopped and the AHB side must still see it.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_hold <= 1'b1;
     end else if (reset_ack_sync) begin
