@@ -175,6 +175,19 @@ module ulfe_fft (
     in_mask_r <= in_mask;
   end
 
+  // reset_seen gates only the assertion below. Its initial value holds in simulation, where
+  // registers and rst_n itself start at random. Synthesis drops it with the assertion.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  // a frame cut short at the input must not have reached the first stage's second half,
+  // whose read starts at sample 2,040
+  restart_check: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(in_valid && in_first && in_count >= 12'd2040));
+
   // stage 1, delay 2048
   ulfe_fft_sram_stage #(
     .STAGE (1),

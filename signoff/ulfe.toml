@@ -198,7 +198,7 @@ reason = "The folded index of every instance lies between 0 and 512, so the defa
 [[coverage.exclude]]
 module = "ulfe_phase_comp"
 text = ["queue_head <= (queue_count == 2'd2) ? queue_tail : phase_word;", "always_ff @(posedge tail_clk) begin"]
-reason = "A frame's first bin leaves the transform 37 cycles after the frame's last push, and the next factor comes with the next frame's first kept sample, at least 290 cycles after that push (a strobe and a 288-sample prefix). The queue therefore never holds two factors. The else arm of the first line is reached and leaves the measure with it."
+reason = "A frame's factor comes with its last push, and its first bin leaves the transform 37 cycles after that push. The next factor comes with the next frame's last push, at least 4,096 cycles later. The queue therefore never holds two factors. The else arm of the first line is reached and leaves the measure with it."
 
 [[coverage.exclude]]
 module = "ulfe_section_issue"
