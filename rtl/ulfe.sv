@@ -139,6 +139,7 @@ module ulfe #(
   logic         pk_last;
   logic [223:0] pk_data;
   logic         pk_ready;
+  logic         pk_cut;
 
   // prach
   logic [B-1:0]    dec_valid;
@@ -374,6 +375,7 @@ module ulfe #(
     .pk_last           (pk_last),
     .pk_data           (pk_data),
     .pk_ready          (pk_ready),
+    .pk_cut            (pk_cut),
     .ev_sent           (ev_sent),
     .ev_no_bank        (ev_no_bank),
     .ev_desc_error     (ev_desc_error)
@@ -388,6 +390,7 @@ module ulfe #(
     .pk_last       (pk_last),
     .pk_data       (pk_data),
     .pk_ready      (pk_ready),
+    .pk_cut        (pk_cut),
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tkeep  (m_axis_tkeep),
     .m_axis_tlast  (m_axis_tlast),

@@ -8,6 +8,7 @@ module ulfe_packer (
   input  logic         pk_last,
   input  logic [223:0] pk_data,
   output logic         pk_ready,
+  input  logic         pk_cut,
 
   output logic [63:0]  m_axis_tdata,
   output logic [7:0]   m_axis_tkeep,
@@ -30,6 +31,24 @@ module ulfe_packer (
   logic [4:0]   units;
   logic         closing;
   logic [7:0]   sequence_number;
+
+  logic         cut_seen;
+  logic         cut_start;
+  logic         mid_message;
+  logic [1:0]   messages;
+  logic         end_taken;
+  logic         stream_open;
+  logic         swallow;
+  logic         keep_to_end;
+  logic         swallow_start;
+  logic         swallow_now;
+  logic         drop_later;
+  logic         drop_spare;
+  logic         drop_pending;
+  logic         take_kept;
+  logic         spare_ok;
+  logic         emit_ok;
+  logic         tlast_out;
 
   logic         emit;
   logic [4:0]   units_left;
@@ -68,12 +87,50 @@ module ulfe_packer (
   assign emit         = !spare_valid && (units >= 5'd4 || (closing && units != 5'd0));
   assign units_left   = emit ? ((units >= 5'd4) ? units - 5'd4 : 5'd0) : units;
   assign closing_left = closing && units_left != 5'd0;
-  assign pk_ready     = !closing_left && units_left <= 5'd3;
+  assign pk_ready     = (!closing_left && units_left <= 5'd3) || swallow_now;
 
   assign take         = pk_valid && pk_ready;
-  assign take_message = take && pk_kind == 2'd0;
-  assign take_section = take && pk_kind == 2'd1;
-  assign take_prb     = take && pk_kind[1];
+  assign take_kept    = take && !swallow_now;
+  assign take_message = take_kept && pk_kind == 2'd0;
+  assign take_section = take_kept && pk_kind == 2'd1;
+  assign take_prb     = take_kept && pk_kind[1];
+
+  // cut of the symbol
+  // Only the message on the stream goes on to its tlast. Whatever of a later message the
+  // packer holds is dropped at the cut, with its sequence number, and every item after the
+  // message's last one is taken and discarded until the cut ends.
+  assign cut_start     = pk_cut && !cut_seen;
+  assign stream_open   = m_axis_tvalid || mid_message;
+  assign drop_later    = cut_start && (stream_open ? messages == 2'd2 : messages != 2'd0);
+  assign drop_pending  = cut_start && (!stream_open || messages == 2'd2);
+  assign drop_spare    = drop_later && stream_open && m_axis_tlast;
+  assign swallow_start = cut_start && (!stream_open || messages == 2'd2 || end_taken);
+  assign swallow_now   = swallow || swallow_start;
+  assign tlast_out     = m_axis_tvalid && m_axis_tready && m_axis_tlast;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cut_seen    <= 1'b0;
+      mid_message <= 1'b0;
+      messages    <= 2'd0;
+      end_taken   <= 1'b0;
+      swallow     <= 1'b0;
+      keep_to_end <= 1'b0;
+    end else begin
+      cut_seen <= pk_cut;
+      if (m_axis_tvalid && m_axis_tready) begin
+        mid_message <= !m_axis_tlast;
+      end
+      messages <= messages + 2'(take_message) - 2'(tlast_out) - 2'(drop_later);
+      if (take_message) begin
+        end_taken <= 1'b0;
+      end else if (take_kept && pk_last) begin
+        end_taken <= 1'b1;
+      end
+      swallow     <= pk_cut && (swallow_now || ((keep_to_end || cut_start) && take_kept && pk_last));
+      keep_to_end <= pk_cut && !swallow_now && (keep_to_end || cut_start) && !(take_kept && pk_last);
+    end
+  end
 
   // header bytes, first byte in bits 7:0
   assign message_bytes = {
@@ -110,10 +167,12 @@ module ulfe_packer (
       closing         <= 1'b0;
       sequence_number <= 8'd0;
     end else begin
-      units   <= units_left + (take ? item_units : 5'd0);
-      closing <= closing_left || (take && pk_last);
+      units   <= drop_pending ? 5'd0 : units_left + (take_kept ? item_units : 5'd0);
+      closing <= !drop_pending && (closing_left || (take_kept && pk_last));
       if (take_message) begin
         sequence_number <= sequence_number + 8'd1;
+      end else if (drop_later) begin
+        sequence_number <= sequence_number - 8'd1;
       end
     end
   end
@@ -155,9 +214,12 @@ module ulfe_packer (
   end
 
   hold_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                                !(take && !emit && units > 5'd3));
+                                !(take_kept && !emit && units > 5'd3));
   message_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    !(take_message && units_left != 5'd0));
+  // a message is at least six beats long, so the packer and its slice hold parts of at most two
+  messages_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                                    !(take_message && messages == 2'd2 && !tlast_out));
 
   assign beat_data = pending[63:0];
   assign beat_last = closing && units <= 5'd4;
@@ -172,18 +234,22 @@ module ulfe_packer (
   end
 
   // output register slice, tready only reaches register enables
+  assign emit_ok    = emit && !drop_pending;
+  assign spare_ok   = spare_valid && !drop_spare;
   assign out_free   = !m_axis_tvalid || m_axis_tready;
-  assign out_load   = out_free && (spare_valid || emit);
-  assign spare_load = !out_free && emit;
+  assign out_load   = out_free && (spare_ok || emit_ok);
+  assign spare_load = !out_free && emit_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       spare_valid   <= 1'b0;
     end else if (out_free) begin
-      m_axis_tvalid <= spare_valid || emit;
+      m_axis_tvalid <= spare_ok || emit_ok;
       spare_valid   <= 1'b0;
-    end else if (emit) begin
+    end else if (drop_spare) begin
+      spare_valid <= 1'b0;
+    end else if (emit_ok) begin
       spare_valid <= 1'b1;
     end
   end
@@ -206,7 +272,7 @@ module ulfe_packer (
   // The kit's flops only have an inverted output, so both entries hold the complement and
   // need no inverters.
   always_ff @(posedge out_clock) begin
-    if (spare_valid) begin
+    if (spare_ok) begin
       out_data <= spare_data;
       out_keep <= spare_keep;
     end else begin
@@ -219,7 +285,7 @@ module ulfe_packer (
     if (!rst_n) begin
       out_last <= 1'b1;
     end else begin
-      out_last <= spare_valid ? spare_last : ~beat_last;
+      out_last <= spare_ok ? spare_last : ~beat_last;
     end
   end
 

@@ -50,6 +50,7 @@ module ulfe_section (
   output logic         pk_last,
   output logic [223:0] pk_data,
   input  logic         pk_ready,
+  output logic         pk_cut,
 
   output logic         ev_sent,
   output logic [12:0]  ev_no_bank,
@@ -409,7 +410,8 @@ module ulfe_section (
     .pk_kind        (pk_kind),
     .pk_last        (pk_last),
     .pk_data        (pk_data),
-    .pk_ready       (pk_ready)
+    .pk_ready       (pk_ready),
+    .pk_cut         (pk_cut)
   );
 
   // reset_seen gates only the assertions below. Its initial value holds in simulation, where

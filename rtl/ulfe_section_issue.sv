@@ -27,7 +27,8 @@ module ulfe_section_issue (
   output logic [1:0]   pk_kind,
   output logic         pk_last,
   output logic [223:0] pk_data,
-  input  logic         pk_ready
+  input  logic         pk_ready,
+  output logic         pk_cut
 );
 
   localparam int ITEM_DEPTH = 4;
@@ -324,6 +325,10 @@ module ulfe_section_issue (
   data_overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                          !(rd_valid && !data_pop && data_count == 2'(DATA_DEPTH)));
 
-  assign idle = !section_active && !message_open && !rd_req && outstanding == 3'd0;
+  // after a cut the queue is emptied before the next symbol, so that the packer can tell the
+  // cut symbol's items from the next one's
+  assign idle   = !section_active && !message_open && !rd_req && outstanding == 3'd0 &&
+                  (!zero_mode || item_count == 3'd0);
+  assign pk_cut = zero_mode;
 
 endmodule
