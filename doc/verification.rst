@@ -699,12 +699,6 @@ and no hand-over, so that symbol was not kept.
 Known differences
 -----------------
 
-After an AHB reset alone that finds a frame waiting for its samples, the RTL takes the first
-strobe after the core is enabled again as early (``STATUS.EARLY``), where the model starts
-framing afresh. The Interface says that the frame is marked bad, but not whether the reset
-ends it. The four-state reset check leaves ``EARLY`` unjudged there, and no bench run enables
-the core again with a frame open.
-
 The transform's RTL assertions (arbiter, drain and write windows) are silent until the first
 reset has acted since commit 0290861. With random initial values, 20 seeds gave 25 assertion
 failures at time 0 before that change and none after it, and a violation forced after reset
@@ -910,7 +904,8 @@ strobe.
      - ``CTRL``, ``BANK`` and ``HDR_LEVEL`` read 0, both descriptor writes are served and
        ``CORE_STATE`` shows the core disabled. After the strobe ``CNT_HDR_MISSING`` counts one
        more, ``CNT_HDR_STALE`` is unchanged, ``HDR_LEVEL`` reads 0 and ``STATUS`` shows
-       ``MISSING`` (``EARLY`` not judged after an AHB reset, see Known differences).
+       ``MISSING`` alone, also after the AHB reset alone, which finds the frame of the
+       previous sequence's strobe open.
    * - ``m_axis_tdata``, ``m_axis_tkeep``, ``ahb_hrdata``
      - unknown bits are counted, not judged
 

@@ -31,7 +31,6 @@ module ulfe_xcheck_tb;
   localparam int COUNTER_COUNT = 10;
 
   localparam logic [31:0] ID_VALUE = 32'h554C4645;
-  localparam logic [31:0] STATUS_EARLY = 32'h02;
   localparam logic [31:0] STATUS_MISSING = 32'h08;
 
   // count 20 is slot 1, symbol 6, so the bait header below is taken at d = 0
@@ -555,7 +554,7 @@ module ulfe_xcheck_tb;
 
   // enable at count 20 and strobe once with no header pushed since the reset, so that a header
   // that crossed on its own is the bait, taken at d = 0, and CNT_HDR_MISSING stays as it was
-  task automatic strobe_without_header(logic [31:0] status_open = '0);
+  task automatic strobe_without_header();
     logic [31:0] missing;
     logic [31:0] stale;
     logic [31:0] value;
@@ -575,9 +574,8 @@ module ulfe_xcheck_tb;
     read_check("CNT_HDR_MISSING after the strobe", CNT_HDR_MISSING, missing + 1, '1, '1, value);
     read_check("CNT_HDR_STALE after the strobe", CNT_HDR_STALE, stale, '1, '1, value);
     read_check("HDR_LEVEL after the strobe", HDR_LEVEL, 32'(model_level), '1, '1, value);
-    read_check("STATUS after the strobe", STATUS, model_status, ~status_open, '1, value);
+    read_check("STATUS after the strobe", STATUS, model_status, '1, '1, value);
     $display("XCHECK %s, STATUS after the strobe: %h", phase, value);
-    model_status |= value & status_open;
     read_check("CORE_STATE after the strobe", CORE_STATE, 32'h300 | 32'(STROBE_COUNT), '1, '1, value);
     hclk_edge();
     if (ahb_irq !== |(model_status[7:0] & model_irq_enable))
@@ -703,8 +701,8 @@ module ulfe_xcheck_tb;
     check_registers("settled", 1'b0);
 
     // the frame opened by the strobe of the core reset sequence still waits at this reset, and
-    // the interface leaves open whether the reset ends it, so EARLY is not judged
-    strobe_without_header(STATUS_EARLY);
+    // the reset ends it, so the strobe starts a frame and is not early
+    strobe_without_header();
     end_sequence();
   endtask
 
