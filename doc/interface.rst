@@ -151,10 +151,11 @@ The input is requantized to 15 bits by dropping its least significant bit
 Framing
 ~~~~~~~
 
-While the core is disabled every sample is ignored. The first strobe after ``CTRL.ENABLE`` is
-set starts framing with count ``SYMBOL_INDEX``; every later counted strobe adds one, modulo
-56. Count 0 is the first symbol of a half subframe and has a 544-sample prefix; every other
-count has 288.
+While the core is disabled every sample is ignored. The first strobe after ``CTRL.ENABLE``
+changes from 0 to 1 starts framing with count ``SYMBOL_INDEX``; every later counted strobe adds
+one, modulo 56. Writing ``CTRL.ENABLE`` with 1 or ``SYMBOL_INDEX`` while the core is enabled
+does not restart framing. Count 0 is the first symbol of a half subframe and has a
+544-sample prefix; every other count has 288.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,8 @@ count has 288.
        restarts at the next strobe. ``CNT_EARLY`` and ``CNT_DROPPED_SYMBOLS`` each count one,
        and ``STATUS.EARLY`` is set. Samples until the next strobe are dropped and counted.
    * - strobe while padding
-     - Treated as an early strobe of a symbol that is dropped.
+     - Treated as an early strobe of a symbol that is dropped. It counts in
+       ``CNT_DROPPED_SYMBOLS`` and sets ``STATUS.EARLY``, but not ``CNT_EARLY``.
    * - ``CTRL.ENABLE`` cleared
      - The symbol in progress is completed and sent; later strobes are ignored.
 
@@ -268,7 +270,8 @@ first section that is not skipped. A section whose
 ``numPrb`` is 0, whose PRB range passes 264 (main path) or 12 (PRACH), whose source is 3 or
 names an absent branch, or whose PRACH branch has completed no buffer since the core reset, is
 skipped and counted in ``CNT_DESC_ERROR`` (``STATUS.DESC``). A message with no remaining
-section is not sent.
+section is not sent. Only the table of a symbol that is sent is read, so ``CNT_DESC_ERROR``
+counts only the sections of such symbols.
 
 Stream output
 -------------
@@ -346,8 +349,9 @@ occasion. A branch with ``PRACH_CTRL.ENABLE`` set starts at each counted strobe 
 samples (the preamble's prefix and any symbol offset), then takes
 ``4096 * PRACH_CTRL.REPEAT`` samples of the requantized input, prefixes included. The
 branch's settings are read at the start strobe, and ``PRACH_HALVING`` at a repetition's
-first decimated sample. A new start while an occasion runs is ignored. An occasion takes only
-samples that arrive while the core is enabled. Each 4,096 taken samples give one preamble repetition of
+first decimated sample. A new start while an occasion runs is ignored. An occasion takes the
+samples that the core takes: those that arrive while it is enabled, and those that complete a
+symbol after ``CTRL.ENABLE`` is cleared. Each 4,096 taken samples give one preamble repetition of
 256 decimated samples, which is transformed, compressed into 12 PRBs and written to the
 branch's PRB buffer that is not the newest (two per branch). When its last PRB is written,
 the buffer is complete and becomes the newest, ``CNT_PRACH`` counts it and
@@ -363,7 +367,8 @@ and results are written in the order of their repetitions. Each branch has two w
 buffers, used in turn. A repetition is taken only if, at its first decimated sample, the
 workspace buffer next in turn is free, which it is once the result it held has been read
 out for writing. Otherwise the repetition is dropped: nothing is written, ``CNT_PRACH``
-does not count it and no event is given. Without a hold every result is read out long
+does not count it and no event is given. A dropped repetition leaves the turn on the buffer
+that it found busy. Without a hold every result is read out long
 before its workspace buffer is needed again, so a repetition is dropped only when a hold
 keeps a result waiting until the second repetition after it starts. ``CNT_PRACH``
 therefore counts exactly the repetitions whose results were written.
