@@ -110,16 +110,18 @@ Clocks and resets
    * - event
      - outcome
    * - ``core_rst_n`` low
-     - ``m_axis_tvalid`` is low and stays low until after the release. ``fe_valid`` is
-       ignored. A message in flight is cut, so the MAC must share this reset. Symbols in
-       the transform are lost. All counters read 0 after the release.
+     - ``m_axis_tvalid`` is low from the first ``core_clk`` edge after ``core_rst_n`` falls,
+       and stays low until after the release. ``fe_valid`` is ignored. A message in flight
+       is cut, so the MAC must share this reset. Symbols in the transform are lost. All
+       counters read 0 after the release.
    * - ``core_rst_n`` seen in the AHB domain
      - ``CTRL.ENABLE`` reads 0, both descriptor banks belong to the processor, and the
        header queue is empty. From assertion until the AHB domain has seen the release, every
        access of the class *core* (see `Register map`_) completes with an ERROR response and
        changes nothing. Other registers keep their values and work normally.
    * - ``hresetn`` low
-     - Every register returns to its reset value, both banks belong to the processor and
+     - Every register returns to its reset value, except the counters and
+       ``CORE_STATE[5:0]``, which keep their values. Both banks belong to the processor and
        the header queue is empty. ``ahb_hreadyout`` is high and ``ahb_irq`` low.
    * - ``hresetn`` seen in the core domain
      - The core is disabled and takes no further symbol until ``CTRL.ENABLE`` is written
@@ -127,7 +129,8 @@ Clocks and resets
        is completed with zero PRBs (exponent 0, mantissas 0) up to its ``tlast``, so the MAC
        receives a well-formed message. No later message is sent. Symbols in the transform
        are discarded. The bank that the message reads stays with the core until the message
-       ends, and ``BANK`` shows it as the core's meanwhile.
+       ends, and ``BANK`` shows it as the core's meanwhile. A PRACH occasion in progress goes
+       on with the settings that it read at its start.
 
 After either reset the core is disabled and stays so until the processor writes
 ``SYMBOL_INDEX`` and then ``CTRL.ENABLE``. The first access in the first ``hclk`` cycle after
@@ -379,9 +382,11 @@ Registers
 All registers are 32 bits wide. Only word accesses (``hsize`` 2, address bits 1:0 zero) are
 served; any other access, and any access to an unmapped address, completes with an ERROR
 response and changes nothing. A write to a read-only register completes with OKAY and
-changes nothing. IDLE and BUSY transfers, writes and reads of class *reg*
-complete with no wait state. Class *core* accesses cross into the core domain: they take
-wait states, and complete with ERROR while the core is in reset as seen from the AHB domain.
+changes nothing, except that an access of class *core* answers ERROR while the core is in
+reset. Bits outside the fields read 0 and are ignored on write. IDLE and BUSY transfers,
+writes and reads of class *reg* complete with no wait state. Class *core* accesses cross into
+the core domain: they take wait states, and complete with ERROR while the core is in reset as
+seen from the AHB domain.
 
 Register map
 ~~~~~~~~~~~~
@@ -442,7 +447,8 @@ Register map
      - RW
      - core on write
      - [1:0] bit ``b`` reads 1 while the core owns bank ``b``. Writing 1 hands the bank to
-       the core; writing 0 has no effect.
+       the core. Writing 1 to a bank that the core owns has no effect, except in the cycle of
+       its return (see `Concurrent requests`_); writing 0 has no effect.
    * - 0x040
      - ``STATUS``
      - W1C
@@ -453,7 +459,8 @@ Register map
      - ``IRQ_ENABLE``
      - RW
      - reg
-     - [7:0] ``ahb_irq = |(STATUS & IRQ_ENABLE)``. Reset 0.
+     - [7:0] ``ahb_irq = |(STATUS & IRQ_ENABLE)``, registered: it follows a change of either
+       one ``hclk`` cycle later. Reset 0.
    * - 0x080 to 0x0A8
      - counters
      - RO
@@ -484,8 +491,10 @@ Register map
 
 *Core on write* means that a write completes with ERROR while the core is in reset, and
 otherwise takes wait states only while the previous such write has not yet been taken by the
-core. The core takes a value within a few cycles of either clock, and every later access,
-a read of ``CORE_STATE`` included, sees it. A read is of class *reg*.
+core. The core takes a value at most 4 ``core_clk`` cycles after the write completes, and
+every later access, a read of ``CORE_STATE`` included, sees it. A strobe within those cycles
+may or may not be the first after the enable. A read is of class *reg*. An event sets its
+``STATUS`` bit within 12 ``hclk`` cycles of the counter that counts it.
 
 .. list-table::
    :header-rows: 1
@@ -496,7 +505,8 @@ a read of ``CORE_STATE`` included, sees it. A read is of class *reg*.
      - counts
    * - 0x080
      - ``CNT_SYMBOLS``
-     - symbols whose sections were sent
+     - symbols whose sections were sent, not counting a symbol cut by an overrun or an AHB
+       reset
    * - 0x084
      - ``CNT_DROPPED_SAMPLES``
      - samples dropped outside framing
