@@ -74,8 +74,8 @@ CHECKED_ODB ?= $(RESULTS)/3_place.odb
 check-floorplan:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan CHECKED_ODB=$(CHECKED_ODB)
 
-# landing check: model, lock, design, bench and mutants, the flow through global placement,
-# and the early sign-off on what it placed
+# landing check: model, lock, design, bench, mutants and coverage, the flow through global
+# placement, and the early sign-off on what it placed
 .PHONY: ci
 ci:
 	tools/run_ci.sh

@@ -1,6 +1,6 @@
 #!/bin/bash
 # steps of the landing check; each runs even if an earlier one failed
-# the bench and mutant runs share the machine with the flow through global placement,
+# the bench, mutant and coverage runs share the machine with the flow through global placement,
 # which needs their cores least
 cd "$(dirname "$0")/.."
 passed=0
@@ -22,18 +22,18 @@ step() {
 
 step "model self-test" python3 tests/test_model.py
 
-signoff run signoff/ulfe.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci \
+signoff run signoff/ulfe.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci \
   >build/ci_signoff.log 2>&1 &
 signoff_job=$!
 bench_start=$SECONDS
 
 step "flow through global placement" make ci-flow
 
-echo "=== lock, design, bench, mutants"
+echo "=== lock, design, bench, mutants, coverage"
 if wait $signoff_job; then
   passed=$((passed + 1))
 else
-  echo "FAILED: signoff run --only lock,design,bench,mutants"
+  echo "FAILED: signoff run --only lock,design,bench,mutants,coverage"
   failed=$((failed + 1))
 fi
 cat build/ci_signoff.log
