@@ -83,12 +83,17 @@ uncertainty is 8 ps everywhere.
 ``core_rst_n`` passes through ``ulfe_reset_sync`` (asynchronous assertion, two-stage
 release, built from the kit's asynchronous-reset flop, kept out of the scan chains and
 bypassed from the port in ``scan_mode``). Its output is the synchronous reset of the core's
-control registers. ``hresetn`` is released synchronously with ``hclk``, so the AHB side uses
-it directly as a synchronous reset, timed with the AHB input budget. Datapath registers,
-delay lines and staging registers have no reset. The ``tlast`` bit of the packer's output
-register is reset, and the register's clock gate is opened in reset for it. Each domain's
-reset is also synchronized into the other domain, where it clears that side's ownership
-flags, header queue and configuration copies.
+control registers, except that it sets ``reset_hold`` of ``ulfe_regs`` asynchronously. That
+register carries the core reset into ``hclk`` and is cleared on ``core_clk`` once the AHB side
+has acknowledged it. Its set does not wait for a clock edge, because ``core_rst_n`` may come
+while ``core_clk`` is stopped. Synthesis maps it to the kit's asynchronous flop
+(``DFFASRHQNx1``), which the scan swap leaves out of the chains like the synchronizer's own
+flops. ``hresetn`` is released synchronously with ``hclk``, so the AHB side uses it directly
+as a synchronous reset, timed with the AHB input budget. Datapath registers, delay lines and
+staging registers have no reset. The ``tlast`` bit of the packer's output register is reset,
+and the register's clock gate is opened in reset for it. Each domain's reset is also
+synchronized into the other domain, where it clears that side's ownership flags, header queue
+and configuration copies.
 
 The toggles of the crossing handshakes are cleared only while both domains are in reset, as
 at power-up. On the AHB side these are ``config_toggle``, ``handover_toggle``,
@@ -238,11 +243,11 @@ Unit interfaces
 ~~~~~~~~~~~~~~~
 
 Every core unit has ``clk`` (``core_clk``) and ``rst_n`` (the synchronized core reset, used
-synchronously). A unit with clock gates also has ``scan_en``, which holds its gates open in
-scan shift. Wide register groups that share an enable are clocked through ``ulfe_clock_gate``
-rather than held by multiplexers, because an ASAP7 flop has no enable and each held bit
-would cost two or three cells. Pulses are one cycle wide. Streams carry no back-pressure unless a ready
-signal is listed.
+synchronously except by ``reset_hold``). A unit with clock gates also has ``scan_en``, which
+holds its gates open in scan shift. Wide register groups that share an enable are clocked
+through ``ulfe_clock_gate`` rather than held by multiplexers, because an ASAP7 flop has no
+enable and each held bit would cost two or three cells. Pulses are one cycle wide. Streams
+carry no back-pressure unless a ready signal is listed.
 
 ``ulfe_input``
 
@@ -261,7 +266,10 @@ signal is listed.
      - core copies of ``CTRL.ENABLE``, ``SYMBOL_INDEX``, ``HALVING``
    * - ``hreset_seen``
      - in
-     - the AHB reset as seen in the core; takes no further symbol while high
+     - the AHB reset as seen in the core; takes no further symbol or sample while high, and
+       ends an open frame. A frame with fewer than 2,040 kept samples is dropped at the
+       transform's input and gives a dropped record at once. A longer one is padded to 4,096
+       as after an early strobe and marked bad.
    * - ``hdr_valid``, ``hdr_phase[31:0]``, ``hdr_ids[23:0]``
      - in
      - head of the header queue; after ``hdr_pop`` the next entry shows from the next cycle
@@ -273,7 +281,8 @@ signal is listed.
      - kept and padded samples to the transform; mask with ``fft_first``
    * - ``phase_valid``, ``phase_word[31:0]``
      - out
-     - the frame's phase factor, with its ``fft_first`` (0x00004000 without a header)
+     - the frame's phase factor, with its last sample (0x00004000 without a header); a frame
+       dropped at the transform's input gives none
    * - ``raw_valid``, ``raw_i[14:0]``, ``raw_q[14:0]``, ``raw_start``, ``raw_count[5:0]``
      - out
      - every requantized sample while enabled, to the PRACH branches; ``raw_start`` marks
@@ -281,8 +290,11 @@ signal is listed.
    * - ``meta_valid``, ``meta_dropped``, ``meta_bad``, ``meta_header``,
        ``meta_count[5:0]``, ``meta_ids[23:0]``
      - out
-     - one record per counted strobe, in strobe order; a frame's record is pushed when its
-       last sample enters the transform, a dropped symbol's right after the record before it
+     - one record per counted strobe; a frame's record is pushed when its last sample enters
+       the transform, and the records of the symbols dropped during that frame follow it, one
+       a cycle. Records are in strobe order, except that the dropped record of a frame ended by
+       an AHB reset may fall among the dropped records of the frame before, which changes
+       nothing in ``ulfe_section``.
    * - ``ev_dropped_sample``, ``ev_early``, ``ev_dropped_symbol``, ``ev_missing``,
        ``ev_stale``
      - out
@@ -305,7 +317,10 @@ signal is listed.
      - to the clock gates
    * - ``in_valid``, ``in_i[14:0]``, ``in_q[14:0]``, ``in_first``, ``in_mask[11:0]``
      - in
-     - 4,096 samples a frame
+     - 4,096 samples a frame. A frame ended by an AHB reset stops before its 2,040th sample,
+       and the next ``in_first`` starts afresh. The first stage gives nothing of a frame
+       before its 2,048th sample and starts the read of its second half at the 2,040th, so
+       nothing of the stopped frame leaves.
    * - ``out_valid``, ``out_i[14:0]``, ``out_q[14:0]``, ``out_first``, ``out_last``
      - out
      - results in sequence (bit-reversed) order
@@ -399,7 +414,10 @@ signal is listed.
      - function
    * - ``meta_*``
      - in
-     - records from ``ulfe_input``, queued four deep
+     - records from ``ulfe_input``. Frame records are queued four deep, each with the count
+       of the symbols dropped ahead of it, and the drops after the newest frame are counted in
+       a tail register. A count is 13 bits, since a padding gives at most 4,096 dropped
+       symbols.
    * - ``sym_ready``, ``overrun``; ``sym_release``
      - in; out
      - store hand-shake with ``ulfe_reorder``
@@ -432,9 +450,28 @@ signal is listed.
    * - ``pk_valid``, ``pk_kind[1:0]``, ``pk_last``, ``pk_data[223:0]``; ``pk_ready``
      - out; in
      - items to the packer (below)
-   * - ``ev_sent``, ``ev_no_bank``, ``ev_desc_error``
+   * - ``pk_cut``
+     - out
+     - high from a cut (``overrun`` or ``hreset_seen``) until the next symbol starts. The next
+       symbol waits until the item queue is empty, so that the packer can tell the cut
+       symbol's items from the next one's.
+   * - ``ev_sent``, ``ev_desc_error``
      - out
      - event pulses
+   * - ``ev_no_bank[12:0]``
+     - out
+     - symbols without their bank, as a count in one cycle
+
+A symbol that sends nothing joins a run at once, also while a symbol is being sent. These are
+the dropped symbols of a record, and a frame whose sweep has ended and that is freed, bad,
+without a header or met by ``hreset_seen``. Behind a symbol held by ``tready`` only the run
+and at most one frame that may still be sent therefore wait. The run keeps only the banks
+that it names and which of them came first. Its turn comes once the symbol before it has
+ended, and it then returns each of those banks that the core owns, in that order, and counts
+the others in ``ev_no_bank``. A later symbol of a bank that the run already names cannot find
+that bank, so it is counted when it joins. A frame that may still be sent takes its own turn
+after the run ahead of it, and is sent if the core owns its bank or counted otherwise. Banks
+are thus still handled in strobe order. Turns while ``hreset_seen`` is high count nothing.
 
 Packer items: kind 0 is a message header with the payload size in bits 15:0, the eAxC ID in
 31:16, the filter index bit in 32 and the ``HDR_PUSH`` IDs word in 56:33. Kind 1 is a
@@ -453,6 +490,14 @@ Kind 2 is one PRB of 28 bytes. ``pk_last`` marks a message's last PRB.
    * - ``pk_*``
      - in
      - items from ``ulfe_section``
+   * - ``pk_cut``
+     - in
+     - the symbol is cut. Only the message on the stream (a beat offered, or the last
+       transfer not its ``tlast``) goes on to its ``tlast``. A later message already held, at
+       most one in the spare beat or the pending bytes, is dropped and its sequence number
+       used again. Every item after the last one of the message on the stream, or every item
+       if no message is on it, is taken and discarded until ``pk_cut`` falls.
+       ``m_axis_tvalid`` is never withdrawn, since the spare beat is not yet offered.
    * - ``m_axis_*``
      - out and in
      - the top's stream ports; ``m_axis_tready`` drives a two-entry register slice
@@ -488,8 +533,10 @@ as flat vectors, ``cfg_halving[7:0]``, and ``prach_hold``, ``prach_hold_buf``. I
 ``ulfe_regs`` holds both domains' sides of every crossing. It drives the core copies of
 the configuration (``cfg_*``, PRACH fields as flat vectors by branch), the header queue's
 head, ``bank_owned``, the descriptor write port and ``hreset_seen``. It takes
-``hdr_pop``, ``bank_return``, ``bank_busy``, the read-back answers, the state fields and
-every event pulse, which feed the counters (core domain) and ``STATUS`` (AHB domain).
+``hdr_pop``, ``bank_return``, ``bank_busy``, the read-back answers, the state fields,
+every event pulse and the count ``ev_no_bank``, which feed the counters (core domain) and
+``STATUS`` (AHB domain). ``CNT_NO_BANK`` adds the count, and every other counter counts one
+for each pulse.
 
 Crossings
 ~~~~~~~~~
