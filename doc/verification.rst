@@ -111,9 +111,10 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        while the core scans them, with a later header still queued. Nothing of that symbol is
        sent, the stream stays quiet and ``HDR_LEVEL`` reads 0 from the first access after the
        release. After re-arming once more, a symbol is sent bit-exact. After a core reset,
-       ``hresetn`` comes while symbol 46 waits for its samples, 1,000 samples after its
-       strobe. After re-arming at count 0, a strobe 300 cycles after the enable starts a
-       frame that is sent bit-exact, and counters and ``STATUS`` show no early strobe.
+       ``hresetn`` comes while symbol 46 waits for its samples, once its strobe and 999 more
+       samples have come. After re-arming at count 0, a strobe 300 cycles after the enable
+       starts a frame that is sent bit-exact, and counters and ``STATUS`` show no early
+       strobe.
      - Clocks and resets (``hresetn`` low, seen in the core domain, with and without a
        message in flight, with a frame open), Concurrent requests (first access after
        ``hresetn`` rises), Framing (first strobe after ``CTRL.ENABLE``)
@@ -533,6 +534,9 @@ the RTL of commit 1baf467. For none of them do the documents fix a behaviour at 
 the mutant breaks and that a run can reach without fixing a latency that no document gives.
 So no run and no check was added, the runs above are unchanged, and all three remain
 survivors. ``signoff run --only mutants`` was not run again. The results below are by hand.
+The patch of mutant 19 changes ``record_dropped`` of the section unit, which commit 36f45ed
+removed. It does not apply to the present RTL, and the account of mutant 19 below holds for
+the RTL of 1baf467 alone.
 
 No check inside the design was written either. Sign-off's design check ``bench/inside``
 refuses any ``dut.`` reference and any ``bind`` in the bench's preprocessed text. ``gatesim``
@@ -671,13 +675,13 @@ Mutant 25 (reset released after one synchronizer stage)
   write only once it has seen the release. So the ports can see only the ``hclk`` cycle in
   which core accesses start to be served. The documents bound that cycle from above, by four
   ``hclk`` cycles. From below, they bound it only by the chain they describe: two
-  ``core_clk`` edges in ``ulfe_reset_sync``, then the two ``hclk`` flops of ``ulfe_sync``. The
-  RTL puts one more ``core_clk`` register between these, ``reset_hold`` of
-  ``ulfe_regs_core``. It holds a reset shorter than an ``hclk`` period until the AHB side
-  acknowledges it, and no document names it. With the mutant, the release reaches
-  ``ulfe_sync`` after two ``core_clk`` edges, exactly the documented lower bound. A check of
-  what the documents fix therefore passes with the mutant too. Only a check that pins
-  ``reset_hold``'s cycle could fail on it. The purpose of the second stage is the
+  ``core_clk`` edges in ``ulfe_reset_sync``, then the two ``hclk`` flops of ``ulfe_sync``.
+  Between these lies ``reset_hold`` of ``ulfe_regs_core``, a ``core_clk`` register that holds
+  a reset shorter than an ``hclk`` period until the AHB side acknowledges it. The
+  Specification names it, but no document gives the cycle of its release. With the mutant,
+  the release reaches ``ulfe_sync`` after two ``core_clk`` edges, exactly the documented lower
+  bound. A check of what the documents fix therefore passes with the mutant too. Only a check
+  that pins ``reset_hold``'s cycle could fail on it. The purpose of the second stage is the
   metastability of the release, which a simulation without delays does not show. Not caught,
   and within the documents at the ports.
 
@@ -699,6 +703,37 @@ and no hand-over, so that symbol was not kept.
 Known differences
 -----------------
 
+An AHB reset that finds a frame with 2,040 or more kept samples pads it to 4,096 as after an
+early strobe, because the transform has begun to pass it on (Specification, Unit
+interfaces). Two outcomes then differ from the Interface (Clocks and resets, Framing). If
+``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written again within the padding, the first strobe
+falls in it and its symbol is dropped instead of starting framing. If the padded frame's turn
+comes after the processor has handed its bank over again, the turn returns that bank, and
+the next symbol of the bank finds it with the processor. A scratch simulation outside the
+bench counted the new symbol in ``CNT_NO_BANK`` with 3,000 samples open at the reset and a
+wait of 3,000 cycles before that symbol (commit a353020). A frame with fewer samples is
+dropped at the transform's input, as the Interface gives. No run catches either outcome,
+since the open frame of ``ahb_reset`` has 1,000 samples.
+
+A frame already complete in the transform at an AHB reset keeps its record, and
+``hreset_seen`` stops it from being sent only until the core is enabled again. If
+``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written before its turn, it is sent with the bank
+and table handed over after the reset, and the next symbol of that bank finds the bank with
+the processor. The Interface (Clocks and resets) says that symbols in the transform are
+discarded. This is open, and no run catches it. In ``ahb_reset`` the symbol in the transform
+at the first reset has its turn long before the core is enabled again.
+
+A symbol that sends nothing joins a run at once, and a later symbol of a bank that the run
+already names is counted in ``CNT_NO_BANK`` when it joins (Specification, Unit interfaces).
+The run's turn, which returns its banks, waits until the symbol before it has ended. While
+``tready`` holds a cut message, ``CNT_NO_BANK`` therefore counts later symbols before the
+banks of the symbols ahead of them have been returned, which happens only once the cut
+message has ended. The Interface (Descriptor banks) checks ownership at each symbol's turn in
+strobe order. A processor that hands a bank over once ``CNT_NO_BANK`` shows the turns ahead
+of it, as the stimulus rules do in ``wrap`` and ``strobes``, may during a stall find the bank
+still the core's, and its write then has no effect. This was not simulated, and no run
+catches it, because no run reads ``CNT_NO_BANK`` or hands a bank over during a stall.
+
 The transform's RTL assertions (arbiter, drain and write windows) are silent until the first
 reset has acted since commit 0290861. With random initial values, 20 seeds gave 25 assertion
 failures at time 0 before that change and none after it, and a violation forced after reset
@@ -715,10 +750,12 @@ taken repetition written once and in order), resets of the two domains that over
 briefly (probed in 2,241 sequences in two-state simulation, none failing on the RTL of
 0290861, but no bench run), and a bench run from random initial values.
 
-One bound of the runs is looser than the documents. ``core_reset`` accepts the first served
-core access within 16 ``hclk`` cycles of the poll's start, where the Interface allows at most
-4 after the release reaches the synchronizer. The bench cannot see that moment, and each poll
-takes three ``hclk`` cycles.
+One bound of the runs is looser than the documents. After a core reset the runs accept the
+first served core access within 16 ``hclk`` cycles of the poll's start, where the Interface
+allows at most 4 after the release reaches the synchronizer. The bench cannot see that
+moment, and each poll takes three ``hclk`` cycles. After the reset that ``core_reset``
+applies while ``core_clk`` is stopped, the poll starts before the release and allows 200
+cycles.
 
 ``bursts`` gives every symbol 10,045 cycles, where the carrier gives a symbol with the
 288-sample prefix 10,034 and count 0 10,620. Its normal symbols therefore come 11 cycles
