@@ -451,21 +451,17 @@ follows the plan.
 Mutation testing
 ----------------
 
-On commit 789a2f1 ``signoff run signoff/ulfe.toml --only mutants`` catches 27 of the 30
-mutants drawn over all modules and 17 of the 20 drawn in control logic, above the bars of 26
-and 14. The survivors pass every run.
+The landing check of the RTL of commit 541b207 (``signoff run --only
+lock,design,bench,mutants,coverage -j 4`` in a clean clone, ``signoff`` 1.6d) catches 28 of
+the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic, above the bars
+of 26 and 14. Two mutants of each draw were proved equivalent and redrawn, and one more in
+control logic was set aside by rule. The survivors are 2, 25, 94 and 104.
 
-Each survivor was then applied by hand to a copy of the RTL of e8b2de7 and run through all
-eleven runs, with the bench built as sign-off builds it. Every copy passed the committed runs,
-with ``prach`` already checking the exact count, as in the draw. Mutant 102 was applied as an inverted register output that its own
-hold path reads too, because the copy that holds its value instead fails every run. A copy of
-the bench that prints every stream handshake and every change of ``ahb_hreadyout``,
-``ahb_hresp`` and ``ahb_irq`` compared each copy with the unchanged RTL cycle by cycle.
-On commit 167da45 (RTL of 0290861, the present cases) ``signoff run --only mutants`` caught
-27 of 30 mutants over all modules, with 2 more proved equivalent, and 18 of 20 in control
-logic (1 more proved equivalent). Mutant 102 is caught there. The survivors of that draw are
-2, 19, 25, 101 and 103. On commit 3e71b0a (RTL of 4a5d5aa, twelve runs with ``bursts``) the
-class passed again with ``signoff`` 1.6d, with the same five survivors.
+Mutants 2 and 25 are the same mutations as the survivors of those numbers in the earlier
+draws, and 104 is the earlier 103. Mutant 94 is new and lies in the run logic of the section
+unit. Of the earlier survivors, 19 went with ``record_dropped``, and 101 is now 102, which the
+class proves equivalent. The earlier 102 (``draining`` of stage 9 inverted) is now 103 and is
+caught by ``bursts``.
 
 .. list-table::
    :header-rows: 1
@@ -478,80 +474,44 @@ class passed again with ``signoff`` 1.6d, with the same five survivors.
      - ``rtl/ulfe_fft_arbiter.sv:41``, ``!(|urgent)`` inverted in the pointer of the
        ``u_dl1`` arbiter
      - The pointer then moves only on urgent grants, so the other requests are served in a
-       fixed order instead of in turn. Over about 170 load patterns at one sample a cycle the
-       longest wait for the port rose from 3 to 4 cycles, within the window of 5. In all
-       eleven runs every handshake and response lies in the same cycle as without the change.
-       No difference at the ports was found, but this is not proved for every load. Not
-       caught, and no run added: see `Survivors 2, 19 and 25`_.
-   * - 19
-     - ``rtl/ulfe_section.sv:184``, ``record_dropped`` stuck at 0 in ``sym_release``
-     - A dropped symbol's turn then releases the store as well. This changes the store only
-       when a later symbol already waits in it, which needs that symbol's predecessor freed
-       by an overrun first. The later symbol's bank is the bank of the record two places
-       ahead, whose turn came at most four core cycles earlier and returned the bank if the
-       core owned it. The symbol is therefore sent, from a store that the change has freed,
-       only if a hand-over lands within those four cycles. Otherwise the release comes two
-       core cycles early. The bench cannot aim at a core cycle, and the ports are
-       cycle-identical in all runs. Not caught, and no run added: see `Survivors 2, 19 and
-       25`_.
+       fixed order instead of in turn. The longest wait for the port rises, but no load was
+       found that is served outside its window. Cycle-identical in all twelve runs. Not
+       caught, and no run added: see `Survivors without a run`_.
    * - 25
-     - ``rtl/ulfe_reset_sync.sv:21``, first synchronizer stage bypassed
+     - ``rtl/ulfe_reset_sync.sv:21``, ``stage1_n`` stuck at 1 at the D pin of ``u_stage2``
      - The synchronized reset is released one ``core_clk`` cycle earlier. The core is
        disabled after the release and takes nothing until a write that the AHB side serves
        only once it has seen the release, so at most the first served core access moves by
        one ``hclk`` cycle. The Interface bounds that cycle but does not fix it. The second
        stage is there for metastability, which simulation does not show. Cycle-identical in
-       all runs. Not caught, and no run added: see `Survivors 2, 19 and 25`_.
-   * - 101
-     - ``rtl/ulfe_section_walk.sv:262``, ``if (start)`` stuck at 1 in ``complete``
-     - The walk then copies ``prach_complete`` in every idle cycle instead of at its start
-       only. Both versions take the same value in the start cycle and hold it until the walk
-       is idle again. The copy feeds only the section checks, whose results are used in
-       ``W_SCAN`` and by emitted sections, and no read of the walk is in flight while it is
-       idle. Equivalent at the ports.
-   * - 102
-     - ``rtl/ulfe_fft_reg_stage.sv:79``, ``draining`` of stage 9 inverted
-     - Caught by ``phases`` (``message 12 (seq 12) byte 112: PRB 3 differs``), which passes
-       without it. The inverted output feeds the hold path, so the flag toggles while it
-       holds: the drain runs at half speed and the line shifts in every other idle cycle.
-       The shifts corrupt a block pair once stage 9 is idle inside it, which happens when
-       the frame's last 16 samples come with gaps. A drain cut short by the next frame does
-       not occur at the ports, since frames reach stage 9 at least 288 cycles apart.
-   * - 103
+       all twelve runs. Not caught, and no run added: see `Survivors without a run`_.
+   * - 94
+     - ``rtl/ulfe_section.sv:199``, ``frame_turn`` stuck at 0 in the clear of
+       ``record_drops_taken``
+     - A record whose dropped symbols have joined the run keeps the flag set after its own
+       turn, so the dropped symbols of the next record that carries any are skipped. This
+       needs a frame that takes its own turn after an AHB reset, which is open under
+       `Known differences`_. Cycle-identical in all twelve runs. Not caught, and no run
+       added: see `Survivors without a run`_.
+   * - 104
      - ``rtl/ulfe_section_walk.sv:308``, the ``W_EMIT`` arm of ``scan_hit`` stuck at 0
      - ``scan_hit`` then stays set when the walk moves from an emitted message to the next
-       scan, which starts one cycle later through the restart branch. The stream is
-       cycle-identical in all runs. In ``ahb`` the descriptor reads made during the walk
-       take other wait states from ``hclk`` cycle 7,171 on, since read-back reads use the
-       cycles that the walk leaves free. The Interface leaves those wait states open. Not
-       caught.
+       scan, which starts one cycle later through the restart branch. Every run carries the
+       same bytes in the same order. In ``ahb`` the descriptor reads made during the walk of
+       the full bank take other wait states from 17.93 us on, since read-back reads use the
+       cycles that the walk leaves free, and the message of the run's last ``hresetn`` step
+       leaves 14 core cycles later. The Interface leaves both open. Not caught.
 
-Survivors 2, 19 and 25
-~~~~~~~~~~~~~~~~~~~~~~
-
-These three were checked again against what the Specification and the Interface require, on
-the RTL of commit 1baf467. For none of them do the documents fix a behaviour at the ports that
-the mutant breaks and that a run can reach without fixing a latency that no document gives.
-So no run and no check was added, the runs above are unchanged, and all three remain
-survivors. ``signoff run --only mutants`` was not run again. The results below are by hand.
-The patch of mutant 19 changes ``record_dropped`` of the section unit, which commit 36f45ed
-removed. It does not apply to the present RTL, and the account of mutant 19 below holds for
-the RTL of 1baf467 alone.
-
-No check inside the design was written either. Sign-off's design check ``bench/inside``
-refuses any ``dut.`` reference and any ``bind`` in the bench's preprocessed text. ``gatesim``
-builds the same bench files, with the same defines, around the flat netlist. Its module
-``ulfe`` holds no ``u_fft`` or ``u_section``, so such a reference would not elaborate there,
-and no define tells the RTL build from the netlist build. An assertion behind a define that
-only a build by hand sets would pass both checks, but it would never run in sign-off and
-would catch no mutant there.
-
-``tests/mutants/run.sh NAME [PATCH...]`` copies ``rtl/`` to ``/tmp/ulfe_mutants/NAME``,
-outside the repository, and applies the patches. It then builds the bench with Verilator from
-the project's own files (the RTL, its macro models, the cell models in ``tb/cells`` and the
-testbench), with the RTL's own assertions on, and runs it. This is a build of its own, not
-sign-off's. Each command below printed ``BENCH PASS`` in all eleven runs, and no assertion
-fired.
+Each survivor was applied by hand as a patch in ``tests/mutants``.
+``tests/mutants/run.sh NAME [PATCH...]`` copies ``rtl/`` to ``/tmp/ulfe_mutants/NAME``, or
+below ``ULFE_SCRATCH``, which may lie outside the repository or in its ``build`` folder, and
+applies the patches. It then builds the bench with Verilator from the project's own files
+(the RTL, its macro models, the cell models in ``tb/cells`` and the testbench), with the RTL's
+own assertions on, and runs it. This is a build of its own, not sign-off's. Each command below
+printed ``BENCH PASS`` in all twelve runs, and no assertion fired. For the comparison, a
+scratch copy of each top, not kept in the tree, also printed every stream handshake and every
+change of ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq``, and each mutant's trace was
+compared with the unchanged RTL's.
 
 .. list-table::
    :header-rows: 1
@@ -560,13 +520,31 @@ fired.
    * - command
      - result
    * - ``tests/mutants/run.sh unchanged``
-     - 11 of 11 ``BENCH PASS``
+     - 12 of 12 ``BENCH PASS``
    * - ``tests/mutants/run.sh m2 tests/mutants/m2_dl1_pointer.patch``
-     - 11 of 11 ``BENCH PASS``, not caught
-   * - ``tests/mutants/run.sh m19 tests/mutants/m19_record_dropped.patch``
-     - 11 of 11 ``BENCH PASS``, not caught
+     - 12 of 12 ``BENCH PASS``, not caught
    * - ``tests/mutants/run.sh m25 tests/mutants/m25_reset_stage1.patch``
-     - 11 of 11 ``BENCH PASS``, not caught
+     - 12 of 12 ``BENCH PASS``, not caught
+   * - ``tests/mutants/run.sh m94 tests/mutants/m94_drops_taken.patch``
+     - 12 of 12 ``BENCH PASS``, not caught
+   * - ``tests/mutants/run.sh m104 tests/mutants/m104_emit_scan_hit.patch``
+     - 12 of 12 ``BENCH PASS``, not caught
+
+Survivors without a run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Mutants 2, 25 and 94 were checked against what the Specification and the Interface require.
+For none of them do the documents fix a behaviour at the ports that the mutant breaks, that
+the design otherwise keeps, and that a run can reach without fixing a latency that no
+document gives. So no run and no check was added for them, and all three remain survivors.
+
+No check inside the design was written either. Sign-off's design check ``bench/inside``
+refuses any ``dut.`` reference and any ``bind`` in the bench's preprocessed text. ``gatesim``
+builds the same bench files, with the same defines, around the flat netlist. Its module
+``ulfe`` holds no ``u_fft`` or ``u_section``, so such a reference would not elaborate there,
+and no define tells the RTL build from the netlist build. An assertion behind a define that
+only a build by hand sets would pass both checks, but it would never run in sign-off and
+would catch no mutant there.
 
 Mutant 2 (``u_dl1`` served in a fixed order)
   The Specification (Transform delay lines) says that "a round-robin arbiter serves each
@@ -596,7 +574,7 @@ Mutant 2 (``u_dl1`` served in a fixed order)
      * - case sets
        - unchanged, read and write
        - mutant, read and write
-     * - the eleven runs
+     * - the eleven runs without ``bursts``
        - 2, 4
        - 3, 4
      * - 271 jitter sets
@@ -614,49 +592,6 @@ Mutant 2 (``u_dl1`` served in a fixed order)
   window. A run that catches it would therefore have to check the round-robin order, which
   is internal. Not caught, and not proved for every load.
 
-Mutant 19 (a dropped symbol's turn releases the store)
-  The Interface requires the following. After an overrun, the store is freed at once for the
-  next symbol, "which is then sent normally" (Overrun). A bank is returned after its symbol
-  has been handled in strobe order, and ownership is checked when the symbol's sections are
-  due, or for a dropped symbol when its turn comes. A symbol is sent when it was not padded,
-  has its header and found its bank owned by the core (Descriptor banks). A dropped symbol
-  has no frame, and frames and sections stay in strobe order (Framing). The Specification
-  gives ``sym_release`` as "the section unit has finished with the compressed area".
-
-  A release only sets ``store_free``, so an extra release changes something only while the
-  flag is clear, when the store holds a swept frame whose turn has not come. That frame, B,
-  is the next framed record after the dropped one, D. The record before a dropped record is
-  the padded symbol P, whose early strobe or padding dropped it: ``ulfe_input`` gives out the
-  dropped records at P's frame end. P's frame reaches the store before B's, so B's sweep can
-  end before D's turn only as follows:
-
-  - P's store was freed by an overrun that found no symbol to cut.
-  - D's turn waits behind a symbol S, which was cut but is still on the stream.
-
-  This takes two overruns: B's first bin cuts S, and the next frame C's first bin frees P. The
-  record queue then holds P, D, B and C, all four of its entries, so exactly one dropped record
-  stands between. P's turn (not sent, freed) is followed by D's turn two core cycles later,
-  and by B's turn two cycles after that. Without the mutant, B's turn releases the store. With
-  it, D's turn releases the store while B's PRBs are still in it, two core cycles early.
-
-  B's count follows D's, so B has P's bank. P's turn returns that bank if the core owns it,
-  and any earlier hand-over is taken by P. So B is sent only if the processor hands the bank
-  over after P's turn and before B's, which is within four core cycles. Where a restart of
-  framing between D and B gives B the bank of D, the window is two cycles. Only then does the
-  mutant show at the ports: C's sweep writes its PRBs into the freed store while B's sections
-  read it. In every other case B is not sent (``CNT_NO_BANK``), and the release comes two core
-  cycles early. A frame whose sweep waits for the store then takes the store, and can send
-  its messages, up to two cycles sooner, which the Interface (Timing) allows. A frame's first
-  bin that leaves the transform in exactly those two cycles would meet a free store with the
-  mutant and an overrun without it.
-
-  A run that catches the mutant would have to land a ``BANK`` write, through the hand-over
-  synchronizer, or a frame's first bin within those core cycles. The cycle of P's turn
-  follows from the latencies of the transform, the sweep and the section unit, which no
-  document gives. The model is untimed, so it cannot say whether a hand-over came before B's
-  turn, and it could not give the expected stream. A run tuned to the present latency would
-  pin that latency. Not caught. At the ports the mutant can be reached only at a core cycle
-  that no document fixes.
 
 Mutant 25 (reset released after one synchronizer stage)
   The Specification (Clocks, resets and modes) routes ``core_rst_n`` through
@@ -676,14 +611,44 @@ Mutant 25 (reset released after one synchronizer stage)
   which core accesses start to be served. The documents bound that cycle from above, by four
   ``hclk`` cycles. From below, they bound it only by the chain they describe: two
   ``core_clk`` edges in ``ulfe_reset_sync``, then the two ``hclk`` flops of ``ulfe_sync``.
-  Between these lies ``reset_hold`` of ``ulfe_regs_core``, a ``core_clk`` register that holds
-  a reset shorter than an ``hclk`` period until the AHB side acknowledges it. The
-  Specification names it, but no document gives the cycle of its release. With the mutant,
+  Between these lies ``reset_hold`` of ``ulfe_regs_core``, which is set with the core reset
+  and cleared on a ``core_clk`` edge once the AHB side has acknowledged it. The Specification
+  names it, but no document gives the cycle of its release. With the mutant,
   the release reaches ``ulfe_sync`` after two ``core_clk`` edges, exactly the documented lower
   bound. A check of what the documents fix therefore passes with the mutant too. Only a check
   that pins ``reset_hold``'s cycle could fail on it. The purpose of the second stage is the
   metastability of the release, which a simulation without delays does not show. Not caught,
   and within the documents at the ports.
+
+Mutant 94 (a later record's dropped symbols skipped)
+  A record carries the symbols dropped after the frame before it. Its dropped symbols join the
+  run first, and ``record_drops_taken`` marks them as taken until the record leaves the
+  queue, by a merge or by its own turn. With the mutant only a merge clears the flag. After a
+  record with dropped symbols takes its own turn, the flag stays set, and the next record that
+  carries dropped symbols skips them. Their turns never join the run, so their banks are not
+  returned and they are not counted in ``CNT_NO_BANK``. A frame takes its own turn when it
+  may be sent, and is then sent or counted in ``CNT_NO_BANK``. Every other frame leaves by a
+  merge (bad, freed by an overrun, without a header, or while ``hreset_seen`` holds).
+
+  The flag therefore matters only when a record with dropped symbols follows, in the queue,
+  a frame that took its own turn. Dropped symbols stay with the next record only while the
+  frame before them is still queued, since the tail joins the run at once when the queue is
+  empty. The dropped symbols of a padding are given out at the end of that padding, right
+  after the padded frame's record. That frame is bad, so its merge clears the flag. Every other
+  dropped symbol is a frame dropped at the transform's input by an AHB reset, and the frames
+  queued at that moment merge while ``hreset_seen`` holds. One of them takes its own turn only
+  if ``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written before that turn, which is the open case
+  of `Known differences`_. The next frame's record must then be pushed before that turn as
+  well. That frame's first bin leaves the transform 37 cycles after its last push, and until
+  the waiting frame's turn it finds the store busy and frees that frame, which then leaves by
+  a merge. So the mutant can show only within a few dozen core cycles that follow from
+  latencies no document gives, and only where the design already departs from the model. The
+  model cannot give a run's expected values there.
+
+  A probe added to a scratch copy of the unchanged RTL found the flag kept by the mutant after
+  one turn in all twelve runs (symbol 1 of ``wrap``), and no record with dropped symbols came
+  to the head of the queue while it was kept. Mutant 94 is not proved equivalent, and no run
+  kills it.
 
 Not covered
 -----------

@@ -11,7 +11,10 @@ name=$1
 shift
 scratch=${ULFE_SCRATCH:-/tmp/ulfe_mutants}/$name
 tests=${TESTS:-"workload phases strobes core_reset ahb_reset ahb overrun backpressure fullscale prach wrap bursts"}
-case "$scratch" in "$root"/*) echo "the scratch folder must lie outside the repository"; exit 2;; esac
+case "$scratch" in
+  "$root"/build/*) ;;
+  "$root"/*) echo "the scratch folder must lie outside the repository or in its build folder"; exit 2;;
+esac
 
 rm -rf "$scratch"
 mkdir -p "$scratch"
