@@ -126,3 +126,24 @@ standard cells without macros (the eight macros add 18,443 um2).
      -
      -
      - 6,449 hold buffers after the tree (run 10: 8,883)
+   * - 12
+     - 24ee01c (clean clone, ``make signoff``)
+     - detailed routing uncapped (0 violations after pass 6); stopped at the start of the ECO
+       stage (STA-0138 in ``flow/eco.tcl``); core_clk 332.0 ps at SS on the routed ``sp``
+     -
+     -
+     -
+     - 0
+     - 0 (router)
+     - 6,449 hold buffers after the tree, 515 at global routing
+   * - 13
+     - 1f2df03 (clean clone, ``make signoff``), views at 2743e4a; release 1.2
+     - detailed routing uncapped, ECO with 11 swaps and no routing, GDS, views, the project's
+       checks (8 of 8), ``signoff run --record``: 28 classes pass, ``routing`` fails on one
+       Corner_Spacing marker; core_clk 332.0 ps at SS
+     - +23.5
+     - 0
+     - +5.2
+     - 0
+     - 1 (sign-off ``routing``), 0 (router)
+     - 20,027 um2 after the ECO; 6,449 hold buffers after the tree, 515 at global routing
