@@ -5,8 +5,8 @@ The SoC places four instances of ``ulfe``, one per carrier and polarization. Eac
 hard macro with its supply on M9 straps and its signal pins on the edges named below.
 ``make views`` writes the hand-off views (GDS, LEF, netlist, SPEF, SDC and Liberty at the slow
 and fast corners) from the routed database. The released LEF and Liberty views in ``views/``
-come from run 8's routed layout after its ECO (variant ``sp_eco``), and so do the figures
-below unless another run is named.
+come from run 13's routed layout after its ECO (variant ``sp_eco``, release 1.2), and so do
+the figures below.
 
 Outline and pins
 ----------------
@@ -18,8 +18,8 @@ Outline and pins
    * - item
      - value
    * - core
-     - die 289.642 x 229.237 um (66,397 um2), core from (1.026, 1.080) um; 54.1%
-       utilization at the floorplan (runs 7 and 8)
+     - die 289.571 x 229.181 um (66,364 um2), core from (1.026, 1.080) um; 54.1%
+       utilization at the floorplan
    * - west edge
      - ``fe_*`` from the abutting front end, ``core_rst_n``, and ``core_clk`` at the south-west
        corner, where the SoC's clock spine ends
@@ -38,15 +38,15 @@ Clocks and resets
 
 ``core_clk`` (1.125 GHz) and ``hclk`` (400 MHz) are asynchronous. The SoC's clock spine ends
 at each instance's ``core_clk`` pin at the south-west corner, and the top's tree must match
-the block's own insertion there. On run 8's routed layout with sign-off's parasitics,
-``core_clk`` reaches its registers and macros between 318.1 and 408.1 ps at the slow corner,
-377.0 ps on average, and ``hclk`` between 166.5 and 183.1 ps, counted with the SDC's driving
-cell on the clock port (``make check-clock-tree``). The Liberty views of that layout, written
-without a driver, give ``core_clk`` insertion from 281.8 to 376.4 ps at the slow corner and
-from 197.4 to 265.4 ps at the fast, and ``hclk`` 108.5 to 123.8 ps and 76.5 to 86.3 ps
-(Verification document, Hand-off views). The views carry no derate, so the SoC must apply its
-own: with the SDC's derates, flat timing asks up to 28.8 ps more setup and hold at the inputs
-at the slow corner than the views do, and gives up to 30.6 ps more clock-to-output. The port
+the block's own insertion there. With sign-off's parasitics, ``core_clk`` reaches its
+registers and macros between 286.0 and 332.0 ps at the slow corner, 311.3 ps on average, and
+``hclk`` between 171.7 and 187.4 ps, counted with the SDC's driving cell on the clock port
+(``make check-clock-tree``). The Liberty views, written without a driver, give ``core_clk``
+insertion from 250.8 to 327.3 ps at the slow corner and from 183.2 to 244.5 ps at the fast,
+and ``hclk`` 106.8 to 134.1 ps and 75.7 to 94.8 ps (Verification document, Hand-off
+views). The views carry no derate, so the SoC must apply its
+own: with the SDC's derates, flat timing asks up to 24.9 ps more setup and hold at the inputs
+at the slow corner than the views do, and gives up to 31.1 ps more clock-to-output. The port
 budgets below count from that mean, so the top's registers that talk to ``fe_`` and
 ``m_axis_`` must be clocked at the same arrival.
 
@@ -107,10 +107,9 @@ Power
 -----
 
 The supply pins are the M9 straps, 2 um wide over the full core height. The VDD straps are
-centred at x = 7.426 + 10k um and the VSS straps at x = 2.426 + 10k um (die coordinates of
-runs 7 and 8, 289.642 x 229.237 um). The SoC's bumps for the block form one array per rail at
-a 50 um pitch, with the VSS bumps 25 um east of the VDD bumps and the whole array centred on
-the die:
+centred at x = 7.426 + 10k um and the VSS straps at x = 2.426 + 10k um. The SoC's bumps for
+the block form one array per rail at a 50 um pitch, with the VSS bumps 25 um east of the VDD
+bumps and the whole array centred on the die:
 
 .. list-table::
    :header-rows: 1
@@ -121,12 +120,12 @@ the die:
      - bump rows, y (um)
      - bumps
    * - VDD
-     - 7.321, 57.321, 107.321, 157.321, 207.321, 257.321
-     - 14.618 + 50j, j = 0 to 4
+     - 7.286, 57.286, 107.286, 157.286, 207.286, 257.286
+     - 14.591 + 50j, j = 0 to 4
      - 30
    * - VSS
-     - 32.321, 82.321, 132.321, 182.321, 232.321, 282.321
-     - 14.618 + 50j, j = 0 to 4
+     - 32.286, 82.286, 132.286, 182.286, 232.286, 282.286
+     - 14.591 + 50j, j = 0 to 4
      - 30
 
 Every bump then lies on a strap of its own rail, and its 16 um pad meets that strap at the
@@ -137,13 +136,14 @@ floorplan it reads and stops if a bump has no strap of its rail under its pad, s
 follows the outline. The SoC must place its bumps in the same way, or feed the straps through
 its own redistribution layer.
 
-The block's share of the drop limit is 2% of the supply on each rail. On run 8's routed
-layout, sign-off's static drop at this bump plan is 1.31% on VDD (at the descriptor register
-file in the north-east corner) and 1.05% on VSS, at the power of the workload below.
+The block's share of the drop limit is 2% of the supply on each rail. Sign-off's static
+drop at this bump plan is 1.71% on VDD and 1.04% on VSS, at the power of the workload below.
+Its source points were written from an earlier floorplan with the same straps and a die
+0.056 um taller, so they lie 0.027 um north of those of the rows above.
 
-One instance draws 102.7 mW at the typical corner while it runs the testbench's ``workload``
+One instance draws 101.1 mW at the typical corner while it runs the testbench's ``workload``
 run (one carrier at the full symbol rate, ``core_clk`` at 888.8 ps and ``hclk`` at 2.5 ns),
-by sign-off's power analysis of run 8's routed netlist with the activity of that run on it:
+by sign-off's power analysis of the routed netlist with the activity of that run on it:
 
 .. list-table::
    :header-rows: 1
@@ -152,15 +152,15 @@ by sign-off's power analysis of run 8's routed netlist with the activity of that
    * - group
      - mW
    * - clock tree (buffers and gates)
-     - 21.9
+     - 20.6
    * - registers
      - 20.8
    * - SRAM and register file macros (estimate)
      - 47.5
    * - other logic
-     - 12.6
+     - 12.2
    * - total (leakage 1.6)
-     - 102.7
+     - 101.1
 
 The macros' share rests on the typical-only SRAM models and the fixed additions of
 ``power.macro_mw`` (3 mW for each 256x256 SRAM and 1.5 mW for each other macro), so the total
