@@ -67,7 +67,8 @@ cleared. Either reset may later be applied alone:
        Until the AHB side has seen the release, accesses to core registers end with an ERROR
        response; the other registers keep their values.
    * - ``hresetn`` alone
-     - every register returns to its reset value, ``ahb_irq`` is low, and both banks and the
+     - every register except the counters and ``CORE_STATE[5:0]`` returns to its reset
+       value, ``ahb_irq`` is low, and both banks and the
        header queue belong to the processor. A message in flight on the stream is completed
        with zero PRBs up to its ``tlast``, and no later message is sent.
    * - both
