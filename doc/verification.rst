@@ -134,6 +134,9 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        holds the last 8 of 234 beats of the first of a symbol's four messages, and
        ``tready`` rises 1,000 cycles later. ``BANK`` shows the bank as the core's meanwhile,
        the message ends at its stated length, and no other message comes in 3,000 cycles.
+       This is repeated with ``tready`` holding the last 4, 5 and 6 beats and ``hresetn``
+       shortly after the hold begins. Every PRB of the message is then either the symbol's
+       data or a zero PRB, and none mixes the two.
      - Registers, Descriptor format (skipped sections, absent branch, full bank),
        Concurrent requests (write to a core-owned bank, full queue, back-to-back
        configuration writes, descriptor read while the core reads), Framing
@@ -149,7 +152,8 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        with four messages a symbol and ``tready`` low for 20,000 cycles from the last 8 of the
        first message's 234 beats, so that the third symbol's first bin leaves the transform
        meanwhile. That message ends at its stated length, the symbol's other three are
-       dropped and the second symbol is sent bit-exact.
+       dropped and the second symbol is sent bit-exact. This is repeated with ``tready`` low
+       from the last 5 beats, and every PRB of that message is then either data or a zero PRB.
      - Overrun (also with a message's last beats held), Concurrent requests (``tready`` low
        for any length), Descriptor banks (no bank)
    * - ``backpressure``

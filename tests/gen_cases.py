@@ -1197,19 +1197,22 @@ def run_ahb():
     case.check_irq(0)
     case.read(HDR_LEVEL)
     held_tail_reset(case)
+    for held in (PACKED_TAIL_BEATS - 1, PACKED_TAIL_BEATS, PACKED_TAIL_BEATS + 1):
+        held_tail_reset(case, held, settle=2)
     case.end()
     return case
 
 
-# tready holds the last 8 of a message's 234 beats
+# last beats of a message's 234 that tready holds at the cut
 HELD_TAIL_BEATS = 8
+PACKED_TAIL_BEATS = 5
 
 
 def quarter_messages(eaxc):
     return message_table([[(0x40 + n, 66 * n, 66, eaxc + n, 0)] for n in range(4)])
 
 
-def held_tail_reset(case):
+def held_tail_reset(case, held=HELD_TAIL_BEATS, settle=0):
     case.restart()
     case.load_bank(0, quarter_messages(0x0720), hand_over=False)
     case.load_bank(1, quarter_messages(0x0730), hand_over=False)
@@ -1224,9 +1227,11 @@ def held_tail_reset(case):
 
     # hresetn while tready holds the message's last beats, then tready rises
     case.mark(symbol)
-    case.tready(TREADY_ARMED, message=first, beat=beats - HELD_TAIL_BEATS)
+    case.tready(TREADY_ARMED, message=first, beat=beats - held)
     case.fe_start(symbol, symbol)
-    case.wait_out(first, beats - HELD_TAIL_BEATS)
+    case.wait_out(first, beats - held)
+    if settle:
+        case.wait_core(settle)
     case.ahb_reset(symbol, cut_required=False)
     case.read(BANK, expect=1)
     case.wait_core(1000)
@@ -1275,11 +1280,12 @@ def run_overrun():
     case.read(STATUS)
     case.read(BANK)
     held_tail_overrun(case)
+    held_tail_overrun(case, PACKED_TAIL_BEATS)
     case.end()
     return case
 
 
-def held_tail_overrun(case):
+def held_tail_overrun(case, held=HELD_TAIL_BEATS):
     case.restart()
     case.load_bank(0, quarter_messages(0x0820), hand_over=False)
     case.load_bank(1, quarter_messages(0x0830), hand_over=False)
@@ -1296,7 +1302,7 @@ def held_tail_overrun(case):
 
     # the third symbol's first bin leaves the transform while tready holds the first message's last beats
     case.mark(*entries)
-    case.tready(TREADY_TIMED, message=first, beat=beats - HELD_TAIL_BEATS, cycles=20000)
+    case.tready(TREADY_TIMED, message=first, beat=beats - held, cycles=20000)
     case.fe_start(entries[0], entries[-1])
     case.fe_wait(entries[-1])
     case.wait_done(timeout=80000)
