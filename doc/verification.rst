@@ -114,10 +114,22 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        ``hresetn`` comes while symbol 46 waits for its samples, once its strobe and 999 more
        samples have come. After re-arming at count 0, a strobe 300 cycles after the enable
        starts a frame that is sent bit-exact, and counters and ``STATUS`` show no early
-       strobe.
+       strobe. Eight rounds follow, each after a core reset. Both banks are handed over and
+       the core is enabled at an even count. ``hresetn`` is low for 8 ``hclk`` cycles, and 20
+       cycles after the release bank 0 is written and handed over again, header 0 is pushed
+       and ``SYMBOL_INDEX`` 0 and ``CTRL.ENABLE`` are written. In four rounds ``hresetn``
+       comes 4 cycles after the last sample of an open frame with 2,100, 2,100, 3,000 and
+       3,900 kept samples, and the next strobe comes 112, 3,096, 1,096 and 6,096 cycles after
+       the last write. In the other four a whole symbol is in the transform, ``hresetn``
+       comes 10, 1,000, 2,500 and 4,000 cycles after its last sample, and the next strobe
+       112, 3,096, 112 and 3,096 cycles after the last write. A strobe at 112 cycles is asked
+       for at 96 and waits for the header's 110 ns (`Stimulus rules`_). In each round the new
+       symbol is sent bit-exact with count 0, header 0 and bank 0, nothing of the earlier
+       symbol is sent, and counters, ``STATUS``, ``BANK`` and ``CORE_STATE`` are read.
      - Clocks and resets (``hresetn`` low, seen in the core domain, with and without a
-       message in flight, with a frame open), Concurrent requests (first access after
-       ``hresetn`` rises), Framing (first strobe after ``CTRL.ENABLE``)
+       message in flight, with a frame open, with a symbol in the transform), Concurrent
+       requests (first access after ``hresetn`` rises), Framing (first strobe after
+       ``CTRL.ENABLE``), Descriptor banks (bank handed over after ``hresetn``)
    * - ``ahb``
      - Reset values of every register, IDLE and BUSY without wait states, write and read
        back, nine back-to-back transfers, byte and halfword accesses, unaligned and unmapped
@@ -335,7 +347,8 @@ A step holds the operation in bits 159:152, flags in 151:128 and four operands `
      - ``a`` step number that front-end entries wait for
    * - 0x05
      - start front end
-     - entries ``a`` to ``b``
+     - entries ``a`` to ``b``, the first sample ``c`` cycles after the step plus the first
+       entry's idle cycles (128 when ``c`` is 0)
    * - 0x06
      - wait for front end
      - entry ``a`` has sent ``b`` samples, ``d`` time-out in ``core_clk`` cycles
@@ -661,6 +674,13 @@ The runs do not place two requests in the same cycle where the Concurrent reques
 defines the order (``HDR_PUSH`` with a pop, ``BANK`` with a return, ``STATUS`` W1C with an
 event), because the bench cannot aim at the core's cycle.
 
+The rounds of ``ahb_reset`` pair the open frame's length with the strobe's delay after the
+last write, and the reset's delay after a symbol's last sample with the strobe's delay, four
+ways each. Other pairs, such as 3,000 kept samples with the strobe at 112 cycles or a reset
+1,000 cycles after the last sample with the strobe at 112 cycles, are not run. A cut of a
+two-PRB message across an overrun is not run with random ``tready``, and no run covers
+``PRACH_BRANCHES`` 2, since the bench is built with the block's default of 1.
+
 A bank that the core took on its own after a reset would show only when a symbol of that
 bank has its turn. This is checked after a core reset alone (``core_reset``, count 29). A copy
 of the RTL whose core clears its copies of the hand-over toggles at a reset of either domain
@@ -681,16 +701,16 @@ comes after the processor has handed its bank over again, the turn returns that 
 the next symbol of the bank finds it with the processor. A scratch simulation outside the
 bench counted the new symbol in ``CNT_NO_BANK`` with 3,000 samples open at the reset and a
 wait of 3,000 cycles before that symbol (commit a353020). A frame with fewer samples is
-dropped at the transform's input, as the Interface gives. No run catches either outcome,
-since the open frame of ``ahb_reset`` has 1,000 samples.
+dropped at the transform's input, as the Interface gives. The open-frame rounds of
+``ahb_reset`` fail on both outcomes.
 
 A frame already complete in the transform at an AHB reset keeps its record, and
 ``hreset_seen`` stops it from being sent only until the core is enabled again. If
 ``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written before its turn, it is sent with the bank
 and table handed over after the reset, and the next symbol of that bank finds the bank with
 the processor. The Interface (Clocks and resets) says that symbols in the transform are
-discarded. This is open, and no run catches it. In ``ahb_reset`` the symbol in the transform
-at the first reset has its turn long before the core is enabled again.
+discarded. This is open, and the rounds of ``ahb_reset`` with a symbol in the transform fail
+on it.
 
 A symbol that sends nothing joins a run at once, and a later symbol of a bank that the run
 already names is counted in ``CNT_NO_BANK`` when it joins (Specification, Unit interfaces).

@@ -230,6 +230,7 @@ module ulfe_tb;
   bit  fe_busy = 1'b0;
   int  fe_first = 0;
   int  fe_last = 0;
+  int  fe_lead = 0;
   int  fe_entry = -1;
   int  fe_sample = 0;
   int  fe_entries_done = -1;
@@ -269,7 +270,7 @@ module ulfe_tb;
     fe_sym = 1'($urandom);
   endtask
 
-  task automatic fe_play(int first, int last);
+  task automatic fe_play(int first, int last, int lead);
     logic [79:0] record;
     longint origin;
     longint target;
@@ -281,8 +282,8 @@ module ulfe_tb;
     int mark;
     logic [7:0] flags;
 
-    // lead-in leaves the first header its 100 ns in the queue
-    origin = core_cycle + 128;
+    // the default lead-in leaves the first header its 100 ns in the queue
+    origin = core_cycle + (lead != 0 ? lead : 128);
     previous = origin - 1;
     carrier_index = 0;
     for (int e = first; e <= last; e++) begin
@@ -687,8 +688,9 @@ module ulfe_tb;
           fe_busy = 1'b1;
           fe_first = int'(op[127:96]);
           fe_last = int'(op[95:64]);
+          fe_lead = int'(op[63:32]);
           fork
-            fe_play(fe_first, fe_last);
+            fe_play(fe_first, fe_last, fe_lead);
           join_none
           pc++;
         end

@@ -400,8 +400,8 @@ class Case:
         for entry in entries:
             self.entries[entry]['mark'] = self.marks
 
-    def fe_start(self, first, last):
-        self.op(OP_FE_START, 0, first, last)
+    def fe_start(self, first, last, lead=0):
+        self.op(OP_FE_START, 0, first, last, lead)
 
     def fe_wait(self, entry, sample=None, timeout=200000):
         count = self.entries[entry]['count']
@@ -491,6 +491,10 @@ class Case:
         self.op(OP_AHB_RESET, 0, hold)
         cut = self.messages_of(cut_entry)
         seq = self.messages[cut[0]]['data'][6] if cut else keep.seq
+
+        # a symbol that the reset cuts or discards is not counted as sent
+        if cut:
+            keep.counters['CNT_SYMBOLS'] = (keep.counters['CNT_SYMBOLS'] - 1) & 0xFFFFFFFF
         if in_flight:
             self.messages[cut[0]]['flags'] |= M_CUT_TOLERANT | (M_CUT_REQUIRED if cut_required else 0)
             self.messages[cut[0]]['flags'] &= ~M_TIMED
@@ -1026,6 +1030,11 @@ def run_ahb_reset():
     case.wait_done()
     case.read(BANK)
     open_frame(case)
+    for n, (kept, lead) in enumerate(OPEN_FRAME_ROUNDS):
+        reset_in_flight(case, 2 + 14 * n, kept=kept, lead=lead)
+    for n, (after, lead) in enumerate(TRANSFORM_ROUNDS):
+        reset_in_flight(case, 8 + 14 * n, after=after, lead=lead)
+    case.check_quiet(3000)
     case.end()
     return case
 
@@ -1057,6 +1066,50 @@ def open_frame(case):
     case.mark(whole)
     case.fe_start(whole, whole)
     case.fe_wait(whole)
+    case.wait_done(timeout=20000)
+    case.check_counters()
+    case.read(STATUS)
+    case.read(BANK)
+    case.read(CORE_STATE)
+
+
+# rounds of an AHB reset with a long frame open (kept samples, cycles from the last write to
+# the next strobe) and with a whole symbol in the transform (cycles from its last sample to
+# the reset, cycles from the last write to the next strobe)
+OPEN_FRAME_ROUNDS = ((2100, 96), (2100, 3096), (3000, 1096), (3900, 6096))
+TRANSFORM_ROUNDS = ((10, 96), (1000, 3096), (2500, 96), (4000, 3096))
+
+
+def reset_in_flight(case, count, kept=None, after=None, lead=96):
+    table = message_table([[(9, 0, 132, 0x0640 + count, 0)], [(10, 132, 132, 0x0641 + count, 0)]])
+    case.restart()
+    case.load_bank(0, table, hand_over=False)
+    case.load_bank(1, table, hand_over=False)
+    case.write(BANK, 3)
+    case.push_header(count, 0.05 * count)
+    case.write(SYMBOL_INDEX, count)
+    case.write(CTRL, 1)
+    start, length = POOL.symbol(('normal', 1 + count % 5), 288)
+    old = case.entry(start, length if kept is None else 288 + kept, batch=True)
+    case.mark(old)
+    case.fe_start(old, old)
+    case.fe_wait(old)
+
+    # hresetn with the frame still open or in the transform
+    case.wait_core(4 if kept is not None else after)
+    case.ahb_reset(old, hold=8, in_flight=False)
+    case.wait_core(20)
+
+    # bank 0 handed over again and the core enabled at count 0
+    new = case.symbol_entry(('normal', 0), 544, batch=True)
+    case.load_bank(0, table, hand_over=False)
+    case.write(BANK, 1)
+    case.push_header(0, -0.05 * count)
+    case.mark(new)
+    case.write(SYMBOL_INDEX, 0)
+    case.write(CTRL, 1)
+    case.fe_start(new, new, lead)
+    case.fe_wait(new)
     case.wait_done(timeout=20000)
     case.check_counters()
     case.read(STATUS)
