@@ -46,6 +46,7 @@ module ulfe_packer (
   logic         drop_spare;
   logic         drop_pending;
   logic         take_kept;
+  logic         pending_enable;
   logic         spare_ok;
   logic         emit_ok;
   logic         tlast_out;
@@ -177,9 +178,12 @@ module ulfe_packer (
     end
   end
 
+  // an item swallowed at a cut is not written, so it must not clock the register either
+  assign pending_enable = emit || take_kept;
+
   ulfe_clock_gate u_pending_gate (
     .clk     (clk),
-    .enable  (emit || take),
+    .enable  (pending_enable),
     .scan_en (scan_en),
     .gclk    (pending_clock)
   );
@@ -214,7 +218,7 @@ module ulfe_packer (
   end
 
   hold_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                                !(take_kept && !emit && units > 5'd3));
+                                !(pending_enable && !emit && units > 5'd3));
   message_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                    !(take_message && units_left != 5'd0));
   // a message is at least six beats long, so the packer and its slice hold parts of at most two
