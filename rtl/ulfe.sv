@@ -125,6 +125,7 @@ module ulfe #(
 
   // store and sections
   logic         sym_ready;
+  logic [1:0]   sym_due;
   logic         sym_release;
   logic         overrun;
   logic         rd_req;
@@ -264,9 +265,17 @@ module ulfe #(
     .state_framing     (state_framing)
   );
 
+  // the transform and its phase queue are cleared from an AHB reset until the re-enable,
+  // which discards the symbols in them
+  logic transform_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    transform_rst_n <= rst_n && !hreset_seen;
+  end
+
   ulfe_fft u_fft (
     .clk       (core_clk),
-    .rst_n     (rst_n),
+    .rst_n     (transform_rst_n),
     .scan_en   (scan_en),
     .in_valid  (fft_valid),
     .in_i      (fft_i),
@@ -282,7 +291,7 @@ module ulfe #(
 
   ulfe_phase_comp u_phase_comp (
     .clk         (core_clk),
-    .rst_n       (rst_n),
+    .rst_n       (transform_rst_n),
     .scan_en     (scan_en),
     .phase_valid (phase_valid),
     .phase_word  (phase_word),
@@ -308,6 +317,7 @@ module ulfe #(
     .in_first     (comp_first),
     .in_last      (comp_last),
     .sym_ready    (sym_ready),
+    .sym_due      (sym_due),
     .sym_release  (sym_release),
     .overrun      (overrun),
     .rd_req       (rd_req),
@@ -343,6 +353,7 @@ module ulfe #(
     .meta_count        (meta_count),
     .meta_ids          (meta_ids),
     .sym_ready         (sym_ready),
+    .sym_due           (sym_due),
     .overrun           (overrun),
     .sym_release       (sym_release),
     .rd_req            (rd_req),

@@ -53,10 +53,6 @@ module ulfe_input (
   localparam logic [1:0]  M_PAD      = 2'd2;
   localparam logic [31:0] UNIT_PHASE = 32'h0000_4000;
 
-  // The transform gives nothing of a frame before its 2,048th sample and starts the read for
-  // the second half at the 2,040th, so a frame with fewer can be dropped at its input.
-  localparam logic [11:0] DROP_LIMIT = 12'd2040;
-
   logic        in_valid;
   logic [14:0] in_i;
   logic [14:0] in_q;
@@ -82,8 +78,6 @@ module ulfe_input (
   logic        drop_symbol;
   logic        drop_sample;
   logic        reset_end;
-  logic        reset_drop;
-  logic        reset_pad;
   logic        keep_sample;
   logic        pad_sample;
   logic        push_sample;
@@ -179,15 +173,13 @@ module ulfe_input (
   assign drop_symbol = mode != M_IDLE && strobe;
   assign drop_sample = mode != M_COLLECT && in_valid && !in_sym && enabled;
   assign keep_sample = mode == M_COLLECT && in_valid && !strobe && !in_prefix && !hreset_seen;
-  assign pad_sample  = early || reset_pad || mode == M_PAD;
+  assign pad_sample  = (early || mode == M_PAD) && !hreset_seen;
   assign push_sample = keep_sample || pad_sample;
   assign first_push  = push_sample && kept_none;
   assign frame_done  = push_sample && kept_last;
 
-  // an AHB reset ends the open frame, dropped at the transform's input or padded
-  assign reset_end  = mode == M_COLLECT && hreset_seen;
-  assign reset_drop = reset_end && kept_count < DROP_LIMIT;
-  assign reset_pad  = reset_end && !reset_drop;
+  // an AHB reset drops the open frame without a record, since the transform is cleared with it
+  assign reset_end = mode != M_IDLE && hreset_seen;
 
   // a frame whose header decision is still open at its first sample cannot be sent
   assign bad_now = frame_bad || early || hreset_seen || (first_push && !frame_known);
@@ -197,9 +189,9 @@ module ulfe_input (
       mode <= M_IDLE;
     end else if (start_frame) begin
       mode <= M_COLLECT;
-    end else if (frame_done || reset_drop) begin
+    end else if (frame_done || reset_end) begin
       mode <= M_IDLE;
-    end else if (early || reset_pad) begin
+    end else if (early) begin
       mode <= M_PAD;
     end
   end
@@ -355,15 +347,12 @@ module ulfe_input (
     end
   end
 
-  // records of dropped symbols
-  // A frame dropped at an AHB reset gives its record at once, which may put it among the
-  // dropped records of the frame before. The section keeps those as one count whose first
-  // bank is set by then, so the order within it changes nothing.
-  assign emit_dropped     = free_drops != 13'd0 && !frame_done && !reset_drop;
+  // records of dropped symbols, none kept across an AHB reset
+  assign emit_dropped     = free_drops != 13'd0 && !frame_done;
   assign first_drop_count = held_drops == 13'd0 ? count_next : held_first_count;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || hreset_seen) begin
       held_drops <= 13'd0;
       free_drops <= 13'd0;
     end else if (frame_done) begin
@@ -395,7 +384,7 @@ module ulfe_input (
     if (!rst_n) begin
       meta_valid <= 1'b0;
     end else begin
-      meta_valid <= frame_done || emit_dropped || reset_drop;
+      meta_valid <= frame_done || emit_dropped;
     end
   end
 
@@ -403,7 +392,7 @@ module ulfe_input (
     meta_dropped <= !frame_done;
     meta_bad     <= frame_done && bad_now;
     meta_header  <= frame_done && frame_known && frame_header;
-    meta_count   <= frame_done || reset_drop ? frame_count : free_count;
+    meta_count   <= frame_done ? frame_count : free_count;
     meta_ids     <= frame_done && frame_known && frame_header ? frame_ids : 24'd0;
   end
 

@@ -8,6 +8,7 @@ module ulfe_reorder (
   input  logic         in_first,
   input  logic         in_last,
   output logic         sym_ready,
+  output logic [1:0]   sym_due,
   input  logic         sym_release,
   output logic         overrun,
   input  logic         rd_req,
@@ -256,6 +257,11 @@ module ulfe_reorder (
   end
 
   assign ev_overrun = overrun;
+
+  // frames that will still give a sym_ready after this cycle; a frame written while another
+  // waits for its sweep takes that one's place
+  assign sym_due = 2'(sweep_active) + 2'(frame_done)
+                 + 2'(bin_valid && bin_last && !(frame_done && sweep_active));
 
   always_ff @(posedge clk) begin
     if (sweep_start) begin

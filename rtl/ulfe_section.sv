@@ -11,6 +11,7 @@ module ulfe_section (
   input  logic [23:0]  meta_ids,
 
   input  logic         sym_ready,
+  input  logic [1:0]   sym_due,
   input  logic         overrun,
   output logic         sym_release,
 
@@ -131,6 +132,13 @@ module ulfe_section (
   logic        finish;
   logic        free_waiting;
 
+  // frames from before an AHB reset, whose stores are given back unsent
+  logic        records_rst_n;
+  logic [1:0]  stale_due;
+  logic        stale_ready;
+  logic        stale_release;
+  logic        ready_kept;
+
   logic        walk_busy;
   logic        cmd_push;
   logic [33:0] cmd_data;
@@ -167,20 +175,22 @@ module ulfe_section (
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || hreset_seen) begin
       tail <= '0;
     end else begin
       tail <= tail_next;
     end
   end
 
-  // symbol records
+  // symbol records, cleared by an AHB reset with every frame in flight
+  assign records_rst_n = rst_n && !hreset_seen;
+
   ulfe_section_fifo #(
     .WIDTH (42),
     .DEPTH (4)
   ) u_record_fifo (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (records_rst_n),
     .scan_en   (scan_en),
     .push      (frame_push),
     .push_data ({meta_bad, meta_header, meta_count[0], meta_ids, tail_left}),
@@ -196,7 +206,7 @@ module ulfe_section (
   assign record_owned  = bank_owned[record_bank];
 
   always_ff @(posedge clk) begin
-    if (!rst_n || frame_merge || frame_turn) begin
+    if (!records_rst_n || frame_merge || frame_turn) begin
       record_drops_taken <= 1'b0;
     end else if (head_batch && batch_merge) begin
       record_drops_taken <= 1'b1;
@@ -218,7 +228,7 @@ module ulfe_section (
   assign merge        = batch_merge || frame_merge;
 
   assign turn_open  = state == S_IDLE && !spacing && !second_pending;
-  assign run_turn   = turn_open && run_any && !merge;
+  assign run_turn   = turn_open && run_any && !merge && !hreset_seen;
   assign frame_turn = turn_open && !run_any && frame_ready && !frame_unsent;
   assign send       = frame_turn && record_owned;
 
@@ -255,7 +265,7 @@ module ulfe_section (
   assign second_owned = run_both && bank_owned[!run_first];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!records_rst_n) begin
       run_any   <= 1'b0;
       run_first <= 1'b0;
       run_both  <= 1'b0;
@@ -268,12 +278,29 @@ module ulfe_section (
     end
   end
 
+  // The transform is cleared at an AHB reset, but the frames already in the store still
+  // become ready. Their count is taken until the re-enable, and each of them is given back
+  // when it is ready, as is one that holds the store at the reset.
+  assign stale_ready   = sym_ready && (hreset_seen || stale_due != 2'd0);
+  assign stale_release = stale_ready || (hreset_seen && ready_count > freed_count);
+  assign ready_kept    = sym_ready && !stale_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      stale_due <= 2'd0;
+    end else if (hreset_seen) begin
+      stale_due <= sym_due;
+    end else if (stale_ready) begin
+      stale_due <= stale_due - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!records_rst_n) begin
       ready_count <= 2'd0;
       freed_count <= 2'd0;
     end else begin
-      ready_count <= ready_count + 2'(sym_ready) - 2'(frame_merge || frame_turn);
+      ready_count <= ready_count + 2'(ready_kept) - 2'(frame_merge || frame_turn);
       freed_count <= freed_count + 2'(free_waiting) - 2'(frame_merge && frame_freed);
     end
   end
@@ -292,7 +319,8 @@ module ulfe_section (
       ev_sent           <= 1'b0;
       ev_no_bank        <= '0;
     end else begin
-      sym_release    <= free_waiting || (frame_merge && !frame_freed) || (frame_turn && !send);
+      sym_release    <= free_waiting || (frame_merge && !frame_freed) || (frame_turn && !send)
+                        || stale_release;
       bank_return    <= 1'b0;
       ev_sent        <= 1'b0;
       ev_no_bank     <= merge_no_bank;
@@ -425,7 +453,7 @@ module ulfe_section (
   // one frame holds the store and a freed one joins the run at once, and a padding gives at
   // most 4,096 dropped symbols
   ready_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-                                 !(sym_ready && ready_count == 2'd3 && !(frame_merge || frame_turn)));
+                                 !(ready_kept && ready_count == 2'd3 && !(frame_merge || frame_turn)));
   freed_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
                                  !(free_waiting && freed_count == 2'd3));
   drops_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
