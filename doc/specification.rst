@@ -93,7 +93,9 @@ as a synchronous reset, timed with the AHB input budget. Datapath registers, del
 staging registers have no reset. The ``tlast`` bit of the packer's output register is reset,
 and the register's clock gate is opened in reset for it. Each domain's reset is also
 synchronized into the other domain, where it clears that side's ownership flags, header queue
-and configuration copies.
+and configuration copies. In the core, ``hreset_seen`` also holds the transform and the phase
+queue in reset (``transform_rst_n``, registered) from the AHB reset until the core is enabled
+again, so that the symbols in them are discarded.
 
 The toggles of the crossing handshakes are cleared only while both domains are in reset, as
 at power-up. On the AHB side these are ``config_toggle``, ``handover_toggle``,
@@ -266,10 +268,9 @@ carry no back-pressure unless a ready signal is listed.
      - core copies of ``CTRL.ENABLE``, ``SYMBOL_INDEX``, ``HALVING``
    * - ``hreset_seen``
      - in
-     - the AHB reset as seen in the core; takes no further symbol or sample while high, and
-       ends an open frame. A frame with fewer than 2,040 kept samples is dropped at the
-       transform's input and gives a dropped record at once. A longer one is padded to 4,096
-       as after an early strobe and marked bad.
+     - the AHB reset as seen in the core; takes no further symbol or sample while high. It
+       ends an open frame, or the padding after an early strobe, without a record, and clears
+       the dropped records not yet given.
    * - ``hdr_valid``, ``hdr_phase[31:0]``, ``hdr_ids[23:0]``
      - in
      - head of the header queue; after ``hdr_pop`` the next entry shows from the next cycle
@@ -282,7 +283,7 @@ carry no back-pressure unless a ready signal is listed.
    * - ``phase_valid``, ``phase_word[31:0]``
      - out
      - the frame's phase factor, with its last sample (0x00004000 without a header); a frame
-       dropped at the transform's input gives none
+       ended by an AHB reset gives none
    * - ``raw_valid``, ``raw_i[14:0]``, ``raw_q[14:0]``, ``raw_start``, ``raw_count[5:0]``
      - out
      - every requantized sample while enabled, to the PRACH branches; ``raw_start`` marks
@@ -317,10 +318,8 @@ carry no back-pressure unless a ready signal is listed.
      - to the clock gates
    * - ``in_valid``, ``in_i[14:0]``, ``in_q[14:0]``, ``in_first``, ``in_mask[11:0]``
      - in
-     - 4,096 samples a frame. A frame ended by an AHB reset stops before its 2,040th sample,
-       and the next ``in_first`` starts afresh. The first stage gives nothing of a frame
-       before its 2,048th sample and starts the read of its second half at the 2,040th, so
-       nothing of the stopped frame leaves.
+     - 4,096 samples a frame. The unit is held in reset while ``hreset_seen`` is high, so a
+       frame ended by an AHB reset and the frames behind it never leave.
    * - ``out_valid``, ``out_i[14:0]``, ``out_q[14:0]``, ``out_first``, ``out_last``
      - out
      - results in sequence (bit-reversed) order
@@ -359,6 +358,9 @@ carry no back-pressure unless a ready signal is listed.
    * - ``sym_ready``
      - out
      - pulse: the compressed area holds the next frame's 264 PRBs
+   * - ``sym_due[1:0]``
+     - out
+     - frames written or being swept that will still give a ``sym_ready``
    * - ``sym_release``
      - in
      - pulse: the section unit has finished with the compressed area
@@ -418,7 +420,7 @@ carry no back-pressure unless a ready signal is listed.
        of the symbols dropped ahead of it, and the drops after the newest frame are counted in
        a tail register. A count is 13 bits, since a padding gives at most 4,096 dropped
        symbols.
-   * - ``sym_ready``, ``overrun``; ``sym_release``
+   * - ``sym_ready``, ``sym_due[1:0]``, ``overrun``; ``sym_release``
      - in; out
      - store hand-shake with ``ulfe_reorder``
    * - ``rd_*``
@@ -446,7 +448,10 @@ carry no back-pressure unless a ready signal is listed.
      - pulse returning a bank; level while a message reads a bank
    * - ``hreset_seen``
      - in
-     - finish the message in flight with zero PRBs, send nothing more
+     - finish the message in flight with zero PRBs and send nothing more. While it is high the
+       frame records, the drop tail, the run and the ready counts are cleared and no run takes
+       its turn. The frames that the store still holds (``sym_due`` at the re-enable) and a
+       frame holding the store at the reset are given back with ``sym_release`` unsent.
    * - ``pk_valid``, ``pk_kind[1:0]``, ``pk_last``, ``pk_data[223:0]``; ``pk_ready``
      - out; in
      - items to the packer (below)
@@ -464,14 +469,14 @@ carry no back-pressure unless a ready signal is listed.
 
 A symbol that sends nothing joins a run at once, also while a symbol is being sent. These are
 the dropped symbols of a record, and a frame whose sweep has ended and that is freed, bad,
-without a header or met by ``hreset_seen``. Behind a symbol held by ``tready`` only the run
+without a header. Behind a symbol held by ``tready`` only the run
 and at most one frame that may still be sent therefore wait. The run keeps only the banks
 that it names and which of them came first. Its turn comes once the symbol before it has
 ended, and it then returns each of those banks that the core owns, in that order, and counts
 the others in ``ev_no_bank``. A later symbol of a bank that the run already names cannot find
 that bank, so it is counted when it joins. A frame that may still be sent takes its own turn
 after the run ahead of it, and is sent if the core owns its bank or counted otherwise. Banks
-are thus still handled in strobe order. Turns while ``hreset_seen`` is high count nothing.
+are thus still handled in strobe order.
 
 Packer items: kind 0 is a message header with the payload size in bits 15:0, the eAxC ID in
 31:16, the filter index bit in 32 and the ``HDR_PUSH`` IDs word in 56:33. Kind 1 is a
@@ -496,7 +501,8 @@ Kind 2 is one PRB of 28 bytes. ``pk_last`` marks a message's last PRB.
        transfer not its ``tlast``) goes on to its ``tlast``. A later message already held, at
        most one in the spare beat or the pending bytes, is dropped and its sequence number
        used again. Every item after the last one of the message on the stream, or every item
-       if no message is on it, is taken and discarded until ``pk_cut`` falls.
+       if no message is on it, is taken and discarded until ``pk_cut`` falls. A discarded item
+       does not clock the pending bytes, which hold the message on the stream.
        ``m_axis_tvalid`` is never withdrawn, since the spare beat is not yet offered.
    * - ``m_axis_*``
      - out and in
