@@ -661,32 +661,15 @@ A bank that the core took on its own after a reset would show only when a symbol
 bank has its turn. This is checked after a core reset alone (``core_reset``, count 29). A copy
 of the RTL whose core clears its copies of the hand-over toggles at a reset of either domain
 sends that symbol and fails the run (``message 2 (seq 0) byte 11: got 81, expected 82``). It
-is not checked after an AHB reset alone. In ``ahb_reset`` the turns of the symbols in flight
-at the reset return such a bank, and the same copy passed that run with a symbol at count 41
-and no hand-over, so that symbol was not kept.
+is not checked after an AHB reset alone.
 
 Known differences
 -----------------
 
-An AHB reset that finds a frame with 2,040 or more kept samples pads it to 4,096 as after an
-early strobe, because the transform has begun to pass it on (Specification, Unit
-interfaces). Two outcomes then differ from the Interface (Clocks and resets, Framing). If
-``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written again within the padding, the first strobe
-falls in it and its symbol is dropped instead of starting framing. If the padded frame's turn
-comes after the processor has handed its bank over again, the turn returns that bank, and
-the next symbol of the bank finds it with the processor. A scratch simulation outside the
-bench counted the new symbol in ``CNT_NO_BANK`` with 3,000 samples open at the reset and a
-wait of 3,000 cycles before that symbol (commit a353020). A frame with fewer samples is
-dropped at the transform's input, as the Interface gives. No run catches either outcome,
-since the open frame of ``ahb_reset`` has 1,000 samples.
-
-A frame already complete in the transform at an AHB reset keeps its record, and
-``hreset_seen`` stops it from being sent only until the core is enabled again. If
-``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written before its turn, it is sent with the bank
-and table handed over after the reset, and the next symbol of that bank finds the bank with
-the processor. The Interface (Clocks and resets) says that symbols in the transform are
-discarded. This is open, and no run catches it. In ``ahb_reset`` the symbol in the transform
-at the first reset has its turn long before the core is enabled again.
+A frame open at an AHB reset is dropped at the transform's input without a record, where the
+Interface (Clocks and resets) says that it is marked bad. Nothing at the ports differs, since
+a bad frame is not sent and the turns of the records cleared at the reset would count
+nothing.
 
 A symbol that sends nothing joins a run at once, and a later symbol of a bank that the run
 already names is counted in ``CNT_NO_BANK`` when it joins (Specification, Unit interfaces).
