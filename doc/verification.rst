@@ -451,17 +451,16 @@ follows the plan.
 Mutation testing
 ----------------
 
-The landing check of the RTL of commit 541b207 (``signoff run --only
-lock,design,bench,mutants,coverage -j 4`` in a clean clone, ``signoff`` 1.6d) catches 28 of
-the 30 mutants drawn over all modules and 18 of the 20 drawn in control logic, above the bars
-of 26 and 14. Two mutants of each draw were proved equivalent and redrawn, and one more in
-control logic was set aside by rule. The survivors are 2, 25, 94 and 104.
+Sign-off's mutant check on commit 0fceed8 (``signoff run signoff/ulfe.toml --only
+lock,design,bench,mutants,coverage -j 4``, ``signoff`` 1.6d) catches 28 of the 30 mutants
+drawn over all modules and 17 of the 20 drawn in control logic, above the bars of 26 and 14.
+Two mutants of the first draw and one of the second were proved equivalent and redrawn. The
+survivors are 3, 25, 101, 103 and 107.
 
-Mutants 2 and 25 are the same mutations as the survivors of those numbers in the earlier
-draws, and 104 is the earlier 103. Mutant 94 is new and lies in the run logic of the section
-unit. Of the earlier survivors, 19 went with ``record_dropped``, and 101 is now 102, which the
-class proves equivalent. The earlier 102 (``draining`` of stage 9 inverted) is now 103 and is
-caught by ``bursts``.
+Mutants 3 and 25 are the same mutations as the earlier survivors 2 and 25, and 103 is the
+earlier 104. Mutants 101 and 107 are new and lie in the walk and in the run logic of the
+section unit. The earlier survivor 94 (the clear of ``record_drops_taken``) is not in this
+draw.
 
 .. list-table::
    :header-rows: 1
@@ -470,7 +469,7 @@ caught by ``bursts``.
    * - mutant
      - change
      - note
-   * - 2
+   * - 3
      - ``rtl/ulfe_fft_arbiter.sv:41``, ``!(|urgent)`` inverted in the pointer of the
        ``u_dl1`` arbiter
      - The pointer then moves only on urgent grants, so the other requests are served in a
@@ -485,15 +484,13 @@ caught by ``bursts``.
        one ``hclk`` cycle. The Interface bounds that cycle but does not fix it. The second
        stage is there for metastability, which simulation does not show. Cycle-identical in
        all twelve runs. Not caught, and no run added: see `Survivors without a run`_.
-   * - 94
-     - ``rtl/ulfe_section.sv:199``, ``frame_turn`` stuck at 0 in the clear of
-       ``record_drops_taken``
-     - A record whose dropped symbols have joined the run keeps the flag set after its own
-       turn, so the dropped symbols of the next record that carries any are skipped. This
-       needs a frame that takes its own turn after an AHB reset, which is open under
-       `Known differences`_. Cycle-identical in all twelve runs. Not caught, and no run
-       added: see `Survivors without a run`_.
-   * - 104
+   * - 101
+     - ``rtl/ulfe_section_walk.sv:262``, the ``if (start)`` condition stuck at 1 in the
+       logic of ``complete``
+     - ``complete`` then takes ``prach_complete`` in every idle cycle of the walk and not
+       only at the start, so it holds the same value throughout a walk. Cycle-identical in
+       all twelve runs. Equivalent: see `Equivalent survivors`_.
+   * - 103
      - ``rtl/ulfe_section_walk.sv:308``, the ``W_EMIT`` arm of ``scan_hit`` stuck at 0
      - ``scan_hit`` then stays set when the walk moves from an emitted message to the next
        scan, which starts one cycle later through the restart branch. Every run carries the
@@ -501,6 +498,12 @@ caught by ``bursts``.
        the full bank take other wait states from 17.93 us on, since read-back reads use the
        cycles that the walk leaves free, and the message of the run's last ``hresetn`` step
        leaves 14 core cycles later. The Interface leaves both open. Not caught.
+   * - 107
+     - ``rtl/ulfe_section.sv:230``, ``second_pending`` stuck at 0 in ``turn_open``
+     - The next turn would then no longer wait for the second bank return of a run that
+       returns both banks. ``spacing`` is set by the run's turn in the same cycle as
+       ``second_pending``, so ``turn_open`` is low whenever ``second_pending`` is high.
+       Cycle-identical in all twelve runs. Equivalent: see `Equivalent survivors`_.
 
 Each survivor was applied by hand as a patch in ``tests/mutants``.
 ``tests/mutants/run.sh NAME [PATCH...]`` copies ``rtl/`` to ``/tmp/ulfe_mutants/NAME``, or
@@ -521,22 +524,68 @@ compared with the unchanged RTL's.
      - result
    * - ``tests/mutants/run.sh unchanged``
      - 12 of 12 ``BENCH PASS``
-   * - ``tests/mutants/run.sh m2 tests/mutants/m2_dl1_pointer.patch``
+   * - ``tests/mutants/run.sh m3 tests/mutants/m3_dl1_pointer.patch``
      - 12 of 12 ``BENCH PASS``, not caught
    * - ``tests/mutants/run.sh m25 tests/mutants/m25_reset_stage1.patch``
      - 12 of 12 ``BENCH PASS``, not caught
-   * - ``tests/mutants/run.sh m94 tests/mutants/m94_drops_taken.patch``
+   * - ``tests/mutants/run.sh m101 tests/mutants/m101_idle_complete.patch``
      - 12 of 12 ``BENCH PASS``, not caught
-   * - ``tests/mutants/run.sh m104 tests/mutants/m104_emit_scan_hit.patch``
+   * - ``tests/mutants/run.sh m103 tests/mutants/m103_emit_scan_hit.patch``
      - 12 of 12 ``BENCH PASS``, not caught
+   * - ``tests/mutants/run.sh m107 tests/mutants/m107_second_pending.patch``
+     - 12 of 12 ``BENCH PASS``, not caught
+
+Equivalent survivors
+~~~~~~~~~~~~~~~~~~~~
+
+Mutants 101 and 107 change no output under any inputs once a reset has acted, so no run can
+catch them. Neither is equivalent as logic of a single cycle, only over the states that a
+reset leads to. SymbiYosys proves each by induction on the unit alone, with the unit's inputs
+free, run from the repository's root:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - command
+     - result
+   * - ``sby -f -d build/m101_proof tests/mutants/m101_proof.sby``
+     - PASS, proof by k-induction
+   * - ``sby -f -d build/m107_proof tests/mutants/m107_proof.sby``
+     - PASS, proof by k-induction
+
+Mutant 101 (``complete`` taken in every idle cycle)
+  ``complete`` keeps ``prach_complete`` from the start of the walk, and decides whether a
+  section of a PRACH source is skipped. It enters only ``entry_ok``, whose registered value
+  ``section_ok`` is used only at the check of an entry read by a scan or an emit. Such reads
+  are issued in ``W_SCAN`` and ``W_EMIT`` only, and the walk returns to ``W_IDLE`` only once
+  none of them is left in its read pipeline. The proof binds to ``ulfe_section_walk`` a copy
+  of ``complete`` that is loaded as the mutant loads it, and proves three properties: no scan
+  or emit read is in the pipeline while the walk is idle, the copy equals ``complete`` while
+  the walk is busy, and it equals ``complete`` whenever an entry of a scan or an emit is
+  checked. ``start`` is free, so this holds for any order of turns. A scratch copy whose walk
+  leaves ``W_STOP`` without waiting for its reads fails the proof at step 4.
+
+Mutant 107 (next turn not held for a run's second bank return)
+  A run whose first and second banks are both the core's at its turn returns them in two
+  consecutive cycles (``second_pending``). The case that could show the mutant is such a run
+  followed by a frame whose turn is due at once. The run's turn sets ``spacing`` and
+  ``second_pending`` together, and ``second_pending`` sets ``spacing`` again, so ``turn_open``
+  stays low in the two cycles after the run's turn, with or without the mutant's term. The
+  proof cuts out the section's instances, whose outputs become free, removes the section's own
+  assertions, which hold only with the rest of the core around it, and proves that
+  ``turn_open`` equals the mutant's ``state == S_IDLE && !spacing`` in every cycle after a
+  reset. A scratch copy in which the run's turn does not set ``spacing`` fails the proof at
+  step 3. In the bench only ``strobes`` has runs that return both banks, three of them, and a
+  scratch probe found nothing waiting for a turn within 9,034 cycles of such a return.
 
 Survivors without a run
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Mutants 2, 25 and 94 were checked against what the Specification and the Interface require.
-For none of them do the documents fix a behaviour at the ports that the mutant breaks, that
-the design otherwise keeps, and that a run can reach without fixing a latency that no
-document gives. So no run and no check was added for them, and all three remain survivors.
+Mutants 3 and 25 were checked against what the Specification and the Interface require.
+For neither do the documents fix a behaviour at the ports that the mutant breaks, that the
+design otherwise keeps, and that a run can reach without fixing a latency that no document
+gives. So no run and no check was added for them, and both remain survivors.
 
 No check inside the design was written either. Sign-off's design check ``bench/inside``
 refuses any ``dut.`` reference and any ``bind`` in the bench's preprocessed text. ``gatesim``
@@ -546,7 +595,7 @@ and no define tells the RTL build from the netlist build. An assertion behind a 
 only a build by hand sets would pass both checks, but it would never run in sign-off and
 would catch no mutant there.
 
-Mutant 2 (``u_dl1`` served in a fixed order)
+Mutant 3 (``u_dl1`` served in a fixed order)
   The Specification (Transform delay lines) says that "a round-robin arbiter serves each
   macro's single port". It also says that the drain's reads are never refused and that
   input-paced accesses wait at most five cycles in their windows. The Interface says nothing
@@ -562,7 +611,7 @@ Mutant 2 (``u_dl1`` served in a fixed order)
   Does the mutant keep the windows? Round robin bounds a wait by the five other ports, each
   served at most once ahead of the waiting one. A fixed order gives no such bound, since a
   port that was served late may ask again before a lower port is served. With the mutant a
-  port asked again three cycles after its grant (four without the mutant), so the bound is
+  port asked again two cycles after its grant (three without the mutant), so the bound is
   not proved for the mutant. ``PROBE=1`` adds ``tests/mutants/arbiter_probe.svh`` to the
   arbiters of the scratch copy, and each run then prints the longest wait of a request that
   is not urgent, for each port of ``u_dl1``. The longest waits, in cycles:
@@ -576,7 +625,7 @@ Mutant 2 (``u_dl1`` served in a fixed order)
        - mutant, read and write
      * - the eleven runs without ``bursts``
        - 2, 4
-       - 3, 4
+       - 3, 5
      * - 271 jitter sets
        - 4, 4
        - 4, 5
@@ -619,36 +668,6 @@ Mutant 25 (reset released after one synchronizer stage)
   that pins ``reset_hold``'s cycle could fail on it. The purpose of the second stage is the
   metastability of the release, which a simulation without delays does not show. Not caught,
   and within the documents at the ports.
-
-Mutant 94 (a later record's dropped symbols skipped)
-  A record carries the symbols dropped after the frame before it. Its dropped symbols join the
-  run first, and ``record_drops_taken`` marks them as taken until the record leaves the
-  queue, by a merge or by its own turn. With the mutant only a merge clears the flag. After a
-  record with dropped symbols takes its own turn, the flag stays set, and the next record that
-  carries dropped symbols skips them. Their turns never join the run, so their banks are not
-  returned and they are not counted in ``CNT_NO_BANK``. A frame takes its own turn when it
-  may be sent, and is then sent or counted in ``CNT_NO_BANK``. Every other frame leaves by a
-  merge (bad, freed by an overrun, without a header, or while ``hreset_seen`` holds).
-
-  The flag therefore matters only when a record with dropped symbols follows, in the queue,
-  a frame that took its own turn. Dropped symbols stay with the next record only while the
-  frame before them is still queued, since the tail joins the run at once when the queue is
-  empty. The dropped symbols of a padding are given out at the end of that padding, right
-  after the padded frame's record. That frame is bad, so its merge clears the flag. Every other
-  dropped symbol is a frame dropped at the transform's input by an AHB reset, and the frames
-  queued at that moment merge while ``hreset_seen`` holds. One of them takes its own turn only
-  if ``SYMBOL_INDEX`` and ``CTRL.ENABLE`` are written before that turn, which is the open case
-  of `Known differences`_. The next frame's record must then be pushed before that turn as
-  well. That frame's first bin leaves the transform 37 cycles after its last push, and until
-  the waiting frame's turn it finds the store busy and frees that frame, which then leaves by
-  a merge. So the mutant can show only within a few dozen core cycles that follow from
-  latencies no document gives, and only where the design already departs from the model. The
-  model cannot give a run's expected values there.
-
-  A probe added to a scratch copy of the unchanged RTL found the flag kept by the mutant after
-  one turn in all twelve runs (symbol 1 of ``wrap``), and no record with dropped symbols came
-  to the head of the queue while it was kept. Mutant 94 is not proved equivalent, and no run
-  kills it.
 
 Not covered
 -----------
@@ -726,7 +745,7 @@ cycles.
 288-sample prefix 10,034 and count 0 10,620. Its normal symbols therefore come 11 cycles
 slower than the carrier's and count 0 comes 575 cycles faster. On commit 4a5d5aa all twelve
 runs pass with Verilator, ``bursts`` in 0.7 s with a largest deadline of 5,592 cycles. Every
-bank was handed over at least 4,400 cycles before its strobe. The jitter sets of mutant 2
+bank was handed over at least 4,400 cycles before its strobe. The jitter sets of mutant 3
 cut symbols more finely (28 or 60 cuts with gaps of 1 to 7 or 1 to 3 cycles) and remain
 scratch cases outside the bench.
 

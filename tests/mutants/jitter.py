@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scratch case sets for the arbiter probe of mutant 2, not runs of the bench.
+"""Scratch case sets for the arbiter probe of mutant 3, not runs of the bench.
 
     python3 tests/mutants/jitter.py FOLDER SEED...          six symbols, 28 random gaps of 1 to 7
     python3 tests/mutants/jitter.py FOLDER --dense SEED...  four symbols, 60 random gaps of 1 to 3
