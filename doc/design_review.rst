@@ -266,7 +266,7 @@ as in the Verification document.
      - medium
      - None in the flow, as in K6. The section says that the distribution does not bound the
        port registers' spread, and sign-off's ``clocks`` class measures it.
-     - sign-off ``clocks`` on run 14's routed layout (passes)
+     - sign-off ``clocks`` on run 15's routed layout (passes)
    * - K13
      - Macro leaves were said to join the nearest tap, while the taps are formed by splitting,
        and a macro leaf that drives one pin is clocked ahead of the registers around it.
@@ -274,7 +274,7 @@ as in the Verification document.
      - Macro leaves are grouped into taps with the other leaf cells. The section gives the
        offset; it adds hold margin into the macro and takes setup margin from it, which
        sign-off's timing covers.
-     - sign-off timing on run 14's routed layout (``slack`` and ``corners`` pass)
+     - sign-off timing on run 15's routed layout (``slack`` and ``corners`` pass)
    * - K14
      - "Every stage has one buffer type" and "every path passes the same stages" did not hold
        for the leaf stage, which has three kinds of cell, or for a delayed port register.

@@ -5,7 +5,7 @@ The SoC places four instances of ``ulfe``, one per carrier and polarization. Eac
 hard macro with its supply on M9 straps and its signal pins on the edges named below.
 ``make views`` writes the hand-off views (GDS, LEF, netlist, SPEF, SDC and Liberty at the slow
 and fast corners) from the routed database. The released LEF and Liberty views in ``views/``
-come from run 14's routed layout after its ECO (variant ``sp_eco``, release 1.2), and so do
+come from run 15's routed layout after its ECO (variant ``sp_eco``, release 1.3), and so do
 the figures below.
 
 Outline and pins
@@ -18,7 +18,7 @@ Outline and pins
    * - item
      - value
    * - core
-     - die 289.656 x 229.248 um (66,403 um2), core from (1.026, 1.080) um; 54.3%
+     - die 289.611 x 229.213 um (66,383 um2), core from (1.026, 1.080) um; 54.3%
        utilization at the floorplan
    * - west edge
      - ``fe_*`` from the abutting front end, ``core_rst_n``, and ``core_clk`` at the south-west
@@ -39,14 +39,14 @@ Clocks and resets
 ``core_clk`` (1.125 GHz) and ``hclk`` (400 MHz) are asynchronous. The SoC's clock spine ends
 at each instance's ``core_clk`` pin at the south-west corner, and the top's tree must match
 the block's own insertion there. With sign-off's parasitics, ``core_clk`` reaches its
-registers and macros between 285.5 and 333.9 ps at the slow corner, 312.7 ps on average, and
-``hclk`` between 169.8 and 189.7 ps, counted with the SDC's driving cell on the clock port
+registers and macros between 285.6 and 340.9 ps at the slow corner, 315.8 ps on average, and
+``hclk`` between 166.1 and 183.5 ps, counted with the SDC's driving cell on the clock port
 (``make check-clock-tree``). The Liberty views, written without a driver, give ``core_clk``
-insertion from 251.1 to 330.3 ps at the slow corner and from 185.7 to 248.5 ps at the fast,
-and ``hclk`` 108.8 to 140.0 ps and 78.0 to 100.9 ps (Verification document, Hand-off
+insertion from 250.6 to 338.3 ps at the slow corner and from 185.8 to 258.2 ps at the fast,
+and ``hclk`` 105.1 to 136.3 ps and 74.6 to 98.8 ps (Verification document, Hand-off
 views). The views carry no derate, so the SoC must apply its
-own: with the SDC's derates, flat timing asks up to 27.6 ps more setup and 23.2 ps more hold at
-the inputs at the slow corner than the views do, and gives up to 34.6 ps more clock-to-output. The port
+own: with the SDC's derates, flat timing asks up to 28.0 ps more setup and 26.0 ps more hold at
+the inputs at the slow corner than the views do, and gives up to 32.1 ps more clock-to-output. The port
 budgets below count from that mean, so the top's registers that talk to ``fe_`` and
 ``m_axis_`` must be clocked at the same arrival.
 
@@ -121,12 +121,12 @@ bumps and the whole array centred on the die:
      - bump rows, y (um)
      - bumps
    * - VDD
-     - 7.328, 57.328, 107.328, 157.328, 207.328, 257.328
-     - 14.624 + 50j, j = 0 to 4
+     - 7.305, 57.305, 107.305, 157.305, 207.305, 257.305
+     - 14.606 + 50j, j = 0 to 4
      - 30
    * - VSS
-     - 32.328, 82.328, 132.328, 182.328, 232.328, 282.328
-     - 14.624 + 50j, j = 0 to 4
+     - 32.305, 82.305, 132.305, 182.305, 232.305, 282.305
+     - 14.606 + 50j, j = 0 to 4
      - 30
 
 Every bump then lies on a strap of its own rail, and its 16 um pad meets that strap at the
@@ -138,9 +138,9 @@ follows the outline. The SoC must place its bumps in the same way, or feed the s
 its own redistribution layer.
 
 The block's share of the drop limit is 2% of the supply on each rail. Sign-off's static
-drop at this bump plan is 1.65% on VDD and 1.32% on VSS, at the power of the workload below.
+drop at this bump plan is 1.75% on VDD and 1.38% on VSS, at the power of the workload below.
 
-One instance draws 100.8 mW at the typical corner while it runs the testbench's ``workload``
+One instance draws 101.2 mW at the typical corner while it runs the testbench's ``workload``
 run (one carrier at the full symbol rate, ``core_clk`` at 888.8 ps and ``hclk`` at 2.5 ns),
 by sign-off's power analysis of the routed netlist with the activity of that run on it:
 
@@ -153,13 +153,13 @@ by sign-off's power analysis of the routed netlist with the activity of that run
    * - clock tree (buffers and gates)
      - 20.3
    * - registers
-     - 20.9
+     - 21.0
    * - SRAM and register file macros (estimate)
      - 47.5
    * - other logic
-     - 12.1
+     - 12.4
    * - total (leakage 1.6)
-     - 100.8
+     - 101.2
 
 The macros' share rests on the typical-only SRAM models and the fixed additions of
 ``power.macro_mw`` (3 mW for each 256x256 SRAM and 1.5 mW for each other macro), so the total

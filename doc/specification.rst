@@ -861,10 +861,10 @@ over wires of 100 to 300 um and measure 50 to 72 ps.
 
 The total leaves 20 ps of the 350 ps limit to the estimate's error and to routing. Build 3
 is over it by 13.3 ps, in the root and the two levels, the stages that carry the clock across
-the die and a quadrant. Its fast-corner insertion reads 255.8 ps. On run 14's routed layout
-(release 1.2), with sign-off's parasitics, the latest path reads 333.9 ps at the slow corner
-(port driver and trunk 0 28.9, trunk 1 35.5, root 56.6, level 1 65.7, level 2 63.8, tap 46.3,
-gate clone and wire to the register 37.2 ps) and 246.5 ps at the fast, with 48.4 and 38.3 ps
+the die and a quadrant. Its fast-corner insertion reads 255.8 ps. On run 15's routed layout
+(release 1.3), with sign-off's parasitics, the latest path reads 340.9 ps at the slow corner
+(port driver and trunk 0 29.0, trunk 1 36.2, root 49.7, level 1 67.8, level 2 59.0, tap 62.7,
+gate clone and wire to the register 36.6 ps) and 255.4 ps at the fast, with 55.3 and 46.5 ps
 of skew.
 
 Skew is budgeted at 60 ps. The stages above level 2 differ little between paths, since

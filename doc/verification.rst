@@ -472,7 +472,10 @@ Sign-off's mutant check on commit 0fceed8 (``signoff run signoff/ulfe.toml --onl
 lock,design,bench,mutants,coverage -j 4``, ``signoff`` 1.6d) catches 28 of the 30 mutants
 drawn over all modules and 17 of the 20 drawn in control logic, above the bars of 26 and 14.
 Two mutants of the first draw and one of the second were proved equivalent and redrawn. The
-survivors are 3, 25, 101, 103 and 107.
+survivors are 3, 25, 101, 103 and 107. The same check in run 15's sign-off, on the case files
+with issue 31's rounds in ``ahb``, ``overrun`` and ``ahb_reset``, gave the same five
+survivors. The traces and probes below were taken on the case files before those rounds and
+were not repeated on them.
 
 Mutants 3 and 25 are the same mutations as the earlier survivors 2 and 25, and 103 is the
 earlier 104. Mutants 101 and 107 are new and lie in the walk and in the run logic of the
@@ -1300,13 +1303,13 @@ The check does not compare the netlist or the SDC views, the output transition t
 input pin capacitances. The Liberty views and their check cover ``func`` alone, and ``shift``
 has an SDC view but no Liberty view.
 
-Results on run 14
+Results on run 15
 ~~~~~~~~~~~~~~~~~
 
-``make views FLOW_VARIANT=sp_eco`` wrote the views of run 14's routed layout after its ECO
+``make views FLOW_VARIANT=sp_eco`` wrote the views of run 15's routed layout after its ECO
 with sign-off's parasitics of that database, and ``make check-views`` (in
 ``tools/run_signoff.sh``) passed on them. These views are the released copies in ``views/``
-(release 1.2), and sign-off's ``rebuilt`` check compared them with the rebuilt ones (3 of 3
+(release 1.3), and sign-off's ``rebuilt`` check compared them with the rebuilt ones (3 of 3
 passed).
 
 .. list-table::
@@ -1320,18 +1323,18 @@ passed).
      - below 0.001 ps
      - below 0.001 ps
    * - clock-to-output at 5 fF
-     - -0.10 ps (``m_axis_tvalid`` fall)
-     - -0.07 ps (``m_axis_tdata[41]`` fall)
+     - -0.13 ps (``m_axis_tdata[39]`` fall)
+     - -0.08 ps (``m_axis_tdata[38]`` fall)
    * - clock insertion
      - below 0.001 ps
      - below 0.001 ps
    * - view less signed-off timing with derates (setup, hold, clock-to-output)
-     - -27.58, -23.16, -34.61 ps
-     - -17.51, -15.78, -19.10 ps
+     - -27.98, -25.96, -32.05 ps
+     - -17.38, -16.98, -18.85 ps
 
-The views give the top's tree ``core_clk`` insertion from 251.1 to 330.3 ps at the slow
-corner and from 185.7 to 248.5 ps at the fast, and ``hclk`` from 108.8 to 140.0 ps and from
-78.0 to 100.9 ps (rise and fall, without driver or derates).
+The views give the top's tree ``core_clk`` insertion from 250.6 to 338.3 ps at the slow
+corner and from 185.8 to 258.2 ps at the fast, and ``hclk`` from 105.1 to 136.3 ps and from
+74.6 to 98.8 ps (rise and fall, without driver or derates).
 
 Results on run 8
 ~~~~~~~~~~~~~~~~

@@ -160,3 +160,15 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 0
      - 0 (sign-off ``routing``), 0 (router)
      - 20,149 um2 after the ECO; 6,267 hold buffers after the tree, 632 at global routing
+   * - 15
+     - 52ea0c8 (clean clone, ``make signoff``), views and record at d4f134a and 8772ce1;
+       release 1.3
+     - the RTL with issue 31's mends; detailed routing uncapped (0 violations after pass 6),
+       ECO with 5 swaps and no routing, GDS, views, the project's checks (8 of 8), ``signoff
+       run --record``: SIGNOFF PASS; core_clk 340.9 ps at SS
+     - +6.9
+     - 0
+     - +5.1
+     - 0
+     - 0 (sign-off ``routing``), 0 (router)
+     - 20,249 um2 after the ECO; 7,023 hold buffers after the tree, 34 at global routing
