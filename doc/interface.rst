@@ -125,12 +125,13 @@ Clocks and resets
        the header queue is empty. ``ahb_hreadyout`` is high and ``ahb_irq`` low.
    * - ``hresetn`` seen in the core domain
      - The core is disabled and takes no further symbol until ``CTRL.ENABLE`` is written
-       again. A frame in progress is marked bad. A message in flight on the stream
+       again. Every symbol whose turn has not come, a frame in progress included, is
+       discarded: it is not sent and takes no bank turn. A message in flight on the stream
        is completed with zero PRBs (exponent 0, mantissas 0) up to its ``tlast``, so the MAC
-       receives a well-formed message. No later message is sent. Symbols in the transform
-       are discarded. The bank that the message reads stays with the core until the message
-       ends, and ``BANK`` shows it as the core's meanwhile. A PRACH occasion in progress goes
-       on with the settings that it read at its start.
+       receives a well-formed message. No later message is sent. The bank that the message
+       reads stays with the core until the message ends, and ``BANK`` shows it as the core's
+       meanwhile. A PRACH occasion in progress goes on with the settings that it read at its
+       start.
 
 After either reset the core is disabled and stays so until the processor writes
 ``SYMBOL_INDEX`` and then ``CTRL.ENABLE``. The first access in the first ``hclk`` cycle after

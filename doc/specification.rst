@@ -293,9 +293,7 @@ carry no back-pressure unless a ready signal is listed.
      - out
      - one record per counted strobe; a frame's record is pushed when its last sample enters
        the transform, and the records of the symbols dropped during that frame follow it, one
-       a cycle. Records are in strobe order, except that the dropped record of a frame ended by
-       an AHB reset may fall among the dropped records of the frame before, which changes
-       nothing in ``ulfe_section``.
+       a cycle. Records are in strobe order.
    * - ``ev_dropped_sample``, ``ev_early``, ``ev_dropped_symbol``, ``ev_missing``,
        ``ev_stale``
      - out

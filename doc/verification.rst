@@ -473,7 +473,7 @@ lock,design,bench,mutants,coverage -j 4``, ``signoff`` 1.6d) catches 28 of the 3
 drawn over all modules and 17 of the 20 drawn in control logic, above the bars of 26 and 14.
 Two mutants of the first draw and one of the second were proved equivalent and redrawn. The
 survivors are 3, 25, 101, 103 and 107. The same check in run 15's sign-off, on the case files
-with issue 31's rounds in ``ahb``, ``overrun`` and ``ahb_reset``, gave the same five
+with the rounds of release 1.3 in ``ahb``, ``overrun`` and ``ahb_reset``, gave the same five
 survivors. The traces and probes below were taken on the case files before those rounds and
 were not repeated on them.
 
@@ -711,11 +711,6 @@ is not checked after an AHB reset alone.
 
 Known differences
 -----------------
-
-A frame open at an AHB reset is dropped at the transform's input without a record, where the
-Interface (Clocks and resets) says that it is marked bad. Nothing at the ports differs, since
-a bad frame is not sent and the turns of the records cleared at the reset would count
-nothing.
 
 A symbol that sends nothing joins a run at once, and a later symbol of a bank that the run
 already names is counted in ``CNT_NO_BANK`` when it joins (Specification, Unit interfaces).
@@ -1336,192 +1331,23 @@ The views give the top's tree ``core_clk`` insertion from 250.6 to 338.3 ps at t
 corner and from 185.8 to 258.2 ps at the fast, and ``hclk`` from 105.1 to 136.3 ps and from
 74.6 to 98.8 ps (rise and fall, without driver or derates).
 
-Results on run 8
-~~~~~~~~~~~~~~~~
+The check's notes on these views, which it prints without judging them, give these points
+for the SoC:
 
-``make views FLOW_VARIANT=sp_eco`` wrote the views of run 8's routed layout after its ECO with
-sign-off's parasitics of that database, and ``make check-views`` (in ``tools/run_signoff.sh``)
-passed on them. They were released with run 8, and sign-off's ``rebuilt`` check compared
-them with the rebuilt ones (3 of 3 passed).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - largest difference from flat timing
-     - slow
-     - fast
-   * - setup and hold constraints
-     - below 0.001 ps
-     - below 0.001 ps
-   * - clock-to-output at 5 fF
-     - -0.09 ps (``m_axis_tlast`` fall)
-     - -0.08 ps (``ahb_hrdata[18]`` fall)
-   * - clock insertion
-     - below 0.001 ps
-     - below 0.001 ps
-   * - view less signed-off timing with derates (setup, hold, clock-to-output)
-     - -28.47, -28.78, -30.64 ps
-     - -19.17, -19.31, -16.86 ps
-
-The views give the top's tree ``core_clk`` insertion from 281.8 to 376.4 ps at the slow
-corner and from 197.4 to 265.4 ps at the fast, and ``hclk`` from 108.5 to 123.8 ps and from
-76.5 to 86.3 ps (rising edge, without driver or derates).
-
-Results on run 7
-~~~~~~~~~~~~~~~~
-
-``make views FLOW_VARIANT=ga_named`` wrote the views of run 7's routed layout with
-sign-off's parasitics of that database, and ``make check-views`` passed on them with the
-same lines as on run 6 below. They were the released copies until run 8.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - largest difference from flat timing
-     - slow
-     - fast
-   * - setup and hold constraints
-     - below 0.001 ps
-     - below 0.001 ps
-   * - clock-to-output at 5 fF
-     - -0.09 ps (``m_axis_tdata[28]`` fall)
-     - -0.06 ps (``ahb_hrdata[13]`` rise)
-   * - clock insertion
-     - below 0.001 ps
-     - below 0.001 ps
-   * - view less signed-off timing with derates (setup, hold, clock-to-output)
-     - -29.11, -29.67, -29.52 ps
-     - -18.94, -19.12, -17.41 ps
-
-The views give the top's tree ``core_clk`` insertion from 308.2 to 401.3 ps at the slow
-corner and from 212.7 to 289.0 ps at the fast, and ``hclk`` from 109.4 to 126.6 ps and from
-76.3 to 89.2 ps (rising edge, without driver or derates).
-
-Results on run 6
-~~~~~~~~~~~~~~~~
-
-The views below were written by ``make views`` with the scripts of the commit that adds this
-text, from run 6's routed database (variant ``sp``), with sign-off's parasitics of that
-database (``build/signoff/eco_sp/parasitics``) for both corners. Sign-off extracts the three
-corners with one rule file, so ``SS.spef`` and ``FF.spef`` are the same file, byte for byte.
-``make check-views`` on these views passed in 15 min 1 s at two threads beside the detailed
-route of run 7: 20 s for the layout session and about 7 minutes for each timing session.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 70 18
-
-   * - session
-     - lines
-     - result
-   * - layout
-     - size, 243 LEF pins with 269 rectangles, 269 GDS pin shapes, labels, obstructions on
-       M1 to M9, drawn extent, pin access, other views
-     - pass
-   * - slow, fast
-     - 241 pins, ``VDD`` and ``VSS`` as ``pg_pin`` at 0.63 V and 0.77 V, SPEF equal, clock
-       pins, 205 setup and 204 hold arcs, 214 clock-to-output arcs, 8 clock insertion arcs
-     - pass
-
-The lines that are not ``ok`` are these. Each timing session also printed 956 warnings
-STA-1010 (no common period between ``core_clk`` and ``hclk``), as in run 6's check.
-
-- ``note the GDS name property of the pin shapes gives the net's name for 16 ports, such as
-  scan_out[0] as scan_out_gated_0``. The labels carry the ports' names.
-- ``note 2 setup and hold arcs of the view that the SDC's exceptions leave untimed: hresetn
-  hold fall to core_clk; hresetn hold rise to core_clk``, at both corners. The SDC leaves
-  ``hresetn`` to ``core_clk`` untimed as a crossing from ``hclk``.
-- ``note slow clock-to-output read at each pin's own capacitance differs from flat timing at
-  the SDC's load by up to -14.06 ps (m_axis_tdata[63] rise)``, and -6.61 ps at the fast
-  corner. The tables now start at the external load, so this is the load's own share.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - clock-to-output at 5 fF against flat timing
-     - run 6's views
-     - these views
-   * - slow, largest difference
-     - +13.97 ps (``m_axis_tdata[63]`` rise)
-     - -0.12 ps (``m_axis_tdata[11]`` fall)
-   * - fast, largest difference
-     - +6.47 ps (``m_axis_tdata[63]`` rise)
-     - -0.08 ps (``m_axis_tdata[10]`` fall)
-   * - slow arcs beyond 2 ps
-     - 209 of 214
-     - 0 of 214
-
-The setup, hold and clock insertion arcs agree with flat timing without a driver and without
-derates within 0.001 ps at both corners. The largest differences to the signed-off flat
-timing with the SDC's derates, view less flat, are these (ps):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - arc
-     - slow
-     - fast
-   * - setup
-     - -32.17 (``fe_valid`` fall)
-     - -21.56 (``fe_valid`` fall)
-   * - hold
-     - -32.52 (``fe_valid`` fall)
-     - -21.73 (``fe_valid`` fall)
-   * - clock-to-output at 5 fF
-     - -32.07 (``ahb_hrdata[30]`` fall)
-     - -19.74 (``m_axis_tvalid`` fall)
-
-The views give the top's clock tree this insertion at the macro's clock pins, from the
-clock port's edge without a driver and without derates (ps):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 30 30
-
-   * - clock
-     - corner
-     - earliest, rise and fall
-     - latest, rise and fall
-   * - ``core_clk``
-     - slow
-     - 325.3, 351.5
-     - 467.8, 506.7
-   * - ``hclk``
-     - slow
-     - 114.2, 124.9
-     - 135.9, 148.1
-   * - ``core_clk``
-     - fast
-     - 227.6, 235.5
-     - 322.7, 341.6
-   * - ``hclk``
-     - fast
-     - 80.6, 83.4
-     - 100.3, 105.5
-
-These figures leave out the ``BUFx2_ASAP7_75t_L`` that the clock tree script puts on the
-clock port (510.8 ps latest at the slow corner in run 6, over registers and macros). With the
-SDC's derates the latest ``core_clk`` rise is 491.2 ps at the slow corner and 338.8 ps at the
-fast corner.
-
-These points remain for the SoC:
-
-- The views carry no derate. Against the signed-off flat timing they ask up to 32.5 ps less
-  setup and hold at the ``fe_`` inputs at the slow corner, and give clock-to-output up to
-  32.1 ps earlier. The SoC must derate the macro's arcs itself.
+- The views carry no derate. Against the signed-off flat timing they ask up to 28.0 ps less
+  setup and 26.0 ps less hold at the slow corner, and give clock-to-output up to 32.1 ps
+  earlier. The SoC must derate the macro's arcs itself.
 - Each output has one clock-to-output value, from its latest path. The earliest flat path to
-  ``ahb_hrdata[30]`` lies 358.8 ps (slow) and 184.8 ps (fast) below the table at 5 fF, so a
+  ``ahb_hrdata[12]`` lies 381.7 ps (slow) and 219.3 ps (fast) below the table at 5 fF, so a
   hold check at the SoC sees the latest path.
 - The views give ``hresetn`` a hold arc to ``core_clk`` at both corners, which the SDC leaves
-  untimed.
+  untimed as a crossing from ``hclk``.
 - The tables are indexed by the load outside the macro. The ``capacitance`` of an output pin
-  is the macro's own wire on that port, up to 5.18 fF on a port with an arc
-  (``m_axis_tdata[30]``). A timer that adds it to the net's load reads the table later by that
-  share. This was not checked with the SoC's timer.
+  is the macro's own wire on that port, up to 4.84 fF in ``ulfe_slow.lib`` on a port with an
+  arc (``m_axis_tdata[41]``). Read at each pin's own capacitance, clock-to-output differs
+  from flat timing at the SDC's load by up to -13.96 ps at the slow corner and -6.57 ps at
+  the fast (``m_axis_tdata[49]`` rise). A timer that adds that capacitance to the net's load
+  reads the table later by that share. This was not checked with the SoC's timer.
 
 Broken inputs
 ~~~~~~~~~~~~~

@@ -42,9 +42,9 @@ export SYNTH_MEMORY_MAX_BITS   = 32768
 export SYNTH_CANONICALIZE_TCL  = $(FLOW_DIR)/synth_arrays.tcl
 
 # floorplan
-# 54.2 rather than the starting 54: with the mended RTL (issue 25) 54 gave a die of 66,647 um2,
-# over the specification's 66,500; 54.2 gives 289.656 x 229.248 um (66,403 um2), and the outline
-# check still reads 54.3% against its 54% target (make check-outline on that floorplan)
+# 54.2 rather than the starting 54: with the RTL of release 1.2, 54 gave a die of 66,647 um2,
+# over the specification's 66,500; the released layout measures 289.611 x 229.213 um
+# (66,383 um2), and the outline check reads 54.3% against its 54% target
 export CORE_UTILIZATION    = 54.2
 export CORE_ASPECT_RATIO   = 0.79
 export CORE_MARGIN         = 1

@@ -76,7 +76,7 @@ The first routed layout (variant ``sp``)
 Detailed routing of ``sp`` started from its global route database with the router capped at
 its second pass and without antenna rounds (``make finish ROUTE_LAST_PASS=1``; run directly as
 the flow's ``finish`` with ``DETAILED_ROUTE_END_ITERATION=1 SKIP_ANTENNA_REPAIR_POST_DRT=1``
-at 14 threads), so that the layout reaches GDS and sign-off in this session, as issue 3 asks.
+at 14 threads), so that the layout reaches GDS and sign-off in this session.
 The first pass repeated run 5 exactly (36,751 violations, 31 minutes). The second pass took
 43 minutes and left 3,906, a tenth::
 
@@ -143,6 +143,133 @@ fast corners, each Liberty view in a session with one corner, from the routed da
 script first failed on a procedure of the flow's that it had not loaded
 (``env_var_exists_and_non_empty``), then on a variable name that the flow's Liberty reader
 overwrites; both are fixed in ``tools/write_views.tcl``.
+
+View check
+~~~~~~~~~~
+
+The check is described in the Verification document (Hand-off views); these are its results
+on this run's views.
+
+The views below were written by ``make views`` with the scripts of commit c833d42, from run
+6's routed database (variant ``sp``), with sign-off's parasitics of that database
+(``build/signoff/eco_sp/parasitics``) for both corners. Sign-off extracts the three
+corners with one rule file, so ``SS.spef`` and ``FF.spef`` are the same file, byte for byte.
+``make check-views`` on these views passed in 15 min 1 s at two threads beside the detailed
+route of run 7: 20 s for the layout session and about 7 minutes for each timing session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - session
+     - lines
+     - result
+   * - layout
+     - size, 243 LEF pins with 269 rectangles, 269 GDS pin shapes, labels, obstructions on
+       M1 to M9, drawn extent, pin access, other views
+     - pass
+   * - slow, fast
+     - 241 pins, ``VDD`` and ``VSS`` as ``pg_pin`` at 0.63 V and 0.77 V, SPEF equal, clock
+       pins, 205 setup and 204 hold arcs, 214 clock-to-output arcs, 8 clock insertion arcs
+     - pass
+
+The lines that are not ``ok`` are these. Each timing session also printed 956 warnings
+STA-1010 (no common period between ``core_clk`` and ``hclk``), as in run 6's check.
+
+- ``note the GDS name property of the pin shapes gives the net's name for 16 ports, such as
+  scan_out[0] as scan_out_gated_0``. The labels carry the ports' names.
+- ``note 2 setup and hold arcs of the view that the SDC's exceptions leave untimed: hresetn
+  hold fall to core_clk; hresetn hold rise to core_clk``, at both corners. The SDC leaves
+  ``hresetn`` to ``core_clk`` untimed as a crossing from ``hclk``.
+- ``note slow clock-to-output read at each pin's own capacitance differs from flat timing at
+  the SDC's load by up to -14.06 ps (m_axis_tdata[63] rise)``, and -6.61 ps at the fast
+  corner. The tables now start at the external load, so this is the load's own share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - clock-to-output at 5 fF against flat timing
+     - run 6's views
+     - these views
+   * - slow, largest difference
+     - +13.97 ps (``m_axis_tdata[63]`` rise)
+     - -0.12 ps (``m_axis_tdata[11]`` fall)
+   * - fast, largest difference
+     - +6.47 ps (``m_axis_tdata[63]`` rise)
+     - -0.08 ps (``m_axis_tdata[10]`` fall)
+   * - slow arcs beyond 2 ps
+     - 209 of 214
+     - 0 of 214
+
+The setup, hold and clock insertion arcs agree with flat timing without a driver and without
+derates within 0.001 ps at both corners. The largest differences to the signed-off flat
+timing with the SDC's derates, view less flat, are these (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - arc
+     - slow
+     - fast
+   * - setup
+     - -32.17 (``fe_valid`` fall)
+     - -21.56 (``fe_valid`` fall)
+   * - hold
+     - -32.52 (``fe_valid`` fall)
+     - -21.73 (``fe_valid`` fall)
+   * - clock-to-output at 5 fF
+     - -32.07 (``ahb_hrdata[30]`` fall)
+     - -19.74 (``m_axis_tvalid`` fall)
+
+The views give the top's clock tree this insertion at the macro's clock pins, from the
+clock port's edge without a driver and without derates (ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - clock
+     - corner
+     - earliest, rise and fall
+     - latest, rise and fall
+   * - ``core_clk``
+     - slow
+     - 325.3, 351.5
+     - 467.8, 506.7
+   * - ``hclk``
+     - slow
+     - 114.2, 124.9
+     - 135.9, 148.1
+   * - ``core_clk``
+     - fast
+     - 227.6, 235.5
+     - 322.7, 341.6
+   * - ``hclk``
+     - fast
+     - 80.6, 83.4
+     - 100.3, 105.5
+
+These figures leave out the ``BUFx2_ASAP7_75t_L`` that the clock tree script puts on the
+clock port (510.8 ps latest at the slow corner in run 6, over registers and macros). With the
+SDC's derates the latest ``core_clk`` rise is 491.2 ps at the slow corner and 338.8 ps at the
+fast corner.
+
+These points remained for the SoC with run 6's views:
+
+- The views carry no derate. Against the signed-off flat timing they ask up to 32.5 ps less
+  setup and hold at the ``fe_`` inputs at the slow corner, and give clock-to-output up to
+  32.1 ps earlier. The SoC must derate the macro's arcs itself.
+- Each output has one clock-to-output value, from its latest path. The earliest flat path to
+  ``ahb_hrdata[30]`` lies 358.8 ps (slow) and 184.8 ps (fast) below the table at 5 fF, so a
+  hold check at the SoC sees the latest path.
+- The views give ``hresetn`` a hold arc to ``core_clk`` at both corners, which the SDC leaves
+  untimed.
+- The tables are indexed by the load outside the macro. The ``capacitance`` of an output pin
+  is the macro's own wire on that port, up to 5.18 fF on a port with an arc
+  (``m_axis_tdata[30]``). A timer that adds it to the net's load reads the table later by that
+  share. This was not checked with the SoC's timer.
 
 Sign-off
 --------

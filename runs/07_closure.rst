@@ -425,7 +425,7 @@ passes at the fast corner (``core_clk`` 309.5 ps, skew 71.3 ps) and fails at the
 passes on the views of this database, and ``signoff run --only rebuilt`` on the committed
 copies in ``views/``.
 
-Exit criteria (issue 10): the workload run gives ``bench_symbol_cycles`` 10,033 (limit
+Exit criteria: the workload run gives ``bench_symbol_cycles`` 10,033 (limit
 10,045) and ``bench_deadline_cycles`` 5,497 (limit 12,000) on the RTL and on the routed
 netlist from all four of gate-level simulation's starts (``gatesim/final``), and sign-off's
 power and drop come from its activity on that netlist (100% of 459,142 pins annotated).
@@ -438,3 +438,38 @@ through ``make signoff``, with the ECO's detailed route held to the nets that it
 slew repaired with sign-off's parasitics in the ECO. For hold misses as small as this run's,
 a slower threshold-voltage flavour of a driving cell on the four paths keeps its footprint
 and its pins, so it needs no new route; that was not tried here.
+
+Hand-off view check
+-------------------
+
+The check is described in the Verification document (Hand-off views); these are its results
+on this run's views.
+
+``make views FLOW_VARIANT=ga_named`` wrote the views of run 7's routed layout with
+sign-off's parasitics of that database, and ``make check-views`` passed on them with the
+same lines as on run 6 (``runs/06_first_layout.rst``, View check). They were the released
+copies until run 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - largest difference from flat timing
+     - slow
+     - fast
+   * - setup and hold constraints
+     - below 0.001 ps
+     - below 0.001 ps
+   * - clock-to-output at 5 fF
+     - -0.09 ps (``m_axis_tdata[28]`` fall)
+     - -0.06 ps (``ahb_hrdata[13]`` rise)
+   * - clock insertion
+     - below 0.001 ps
+     - below 0.001 ps
+   * - view less signed-off timing with derates (setup, hold, clock-to-output)
+     - -29.11, -29.67, -29.52 ps
+     - -18.94, -19.12, -17.41 ps
+
+The views give the top's tree ``core_clk`` insertion from 308.2 to 401.3 ps at the slow
+corner and from 212.7 to 289.0 ps at the fast, and ``hclk`` from 109.4 to 126.6 ps and from
+76.3 to 89.2 ps (rising edge, without driver or derates).

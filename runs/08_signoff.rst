@@ -297,7 +297,7 @@ So the trunk from the south-west pin and the depth of the tree below the root bo
 their budgets, as in run 7, and the leaf driver is now within its own. Insertion and skew
 stay in ``signoff/pending`` with run 8's figures.
 
-Exit criteria (issue 10): ``bench_symbol_cycles`` 10,033 (limit 10,045) and
+Exit criteria: ``bench_symbol_cycles`` 10,033 (limit 10,045) and
 ``bench_deadline_cycles`` 5,497 (limit 12,000) on the RTL and on the routed netlist, whose
 gate-level runs pass from all four starts, and sign-off's power and drop come from that run's
 activity on the routed netlist (100% of 457,540 pins annotated).
@@ -323,3 +323,38 @@ register: ``irq x in hresetn cycle 3``). The fourth, a clock pin moved off its l
 judged while the clock tree check fails on the unbroken database, because sign-off first runs
 the check without the fault. That is the open insertion and skew, and the entry stays as it
 is until the tree is closed.
+
+Hand-off view check
+-------------------
+
+The check is described in the Verification document (Hand-off views); these are its results
+on this run's views.
+
+``make views FLOW_VARIANT=sp_eco`` wrote the views of run 8's routed layout after its ECO with
+sign-off's parasitics of that database, and ``make check-views`` (in ``tools/run_signoff.sh``)
+passed on them. They were released with run 8, and sign-off's ``rebuilt`` check compared
+them with the rebuilt ones (3 of 3 passed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - largest difference from flat timing
+     - slow
+     - fast
+   * - setup and hold constraints
+     - below 0.001 ps
+     - below 0.001 ps
+   * - clock-to-output at 5 fF
+     - -0.09 ps (``m_axis_tlast`` fall)
+     - -0.08 ps (``ahb_hrdata[18]`` fall)
+   * - clock insertion
+     - below 0.001 ps
+     - below 0.001 ps
+   * - view less signed-off timing with derates (setup, hold, clock-to-output)
+     - -28.47, -28.78, -30.64 ps
+     - -19.17, -19.31, -16.86 ps
+
+The views give the top's tree ``core_clk`` insertion from 281.8 to 376.4 ps at the slow
+corner and from 197.4 to 265.4 ps at the fast, and ``hclk`` from 108.5 to 123.8 ps and from
+76.5 to 86.3 ps (rising edge, without driver or derates).

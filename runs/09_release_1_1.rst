@@ -14,10 +14,9 @@ empty build folder and an empty HOME, with the locked limits beside it.
 The RTL comparison on a clean checkout
 --------------------------------------
 
-The clean-checkout run of release 1.0 failed sign-off's ``rtl`` class on its routed database
-(issue text, quoted in the README). To find the stage that breaks the pairing, the class was
-run alone (``signoff run --only rtl -j 2``) on the databases of this session's build, each
-through a copy of the configuration that points ``files.odb`` at one stage:
+The clean-checkout run of release 1.0 failed sign-off's ``rtl`` class on its routed database.
+To find the stage that breaks the pairing, the class was run alone (``signoff run --only rtl
+-j 2``) on the databases of this session's build, each through a copy of the configuration that points ``files.odb`` at one stage:
 
 .. list-table::
    :header-rows: 1

@@ -251,5 +251,6 @@ committed.
 
 Not run in these runs: ``signoff run --release`` and its four fault entries.
 
-Release 1.2 was laid out again with the RTL mends of issue 25 and signed off in run 14
-(``runs/14_release_1_2.rst``), whose layout has no such marker.
+Release 1.2 was laid out again with the four port mends of the RTL (495fc58, c15e8fa, 455eb0b
+and ae99d03) and signed off in run 14 (``runs/14_release_1_2.rst``), whose layout has no such
+marker.

@@ -4,8 +4,8 @@ Run 14: release 1.2, the mended RTL laid out and signed off
 Run 14 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 194f13f with an empty
 build folder, an empty HOME, the locked limits beside the clone and ``signoff`` 1.6d, on the
 machine of runs 12 and 13 (15 cores, 48 GB and a 40 GB swap file). It lays out the RTL with
-the four port mends of issue 25 (commits 495fc58, c15e8fa, 455eb0b and ae99d03), which
-release 1.2's first layout (run 13, ``runs/12_release_1_2.rst``) did not have. The detailed
+the four port mends (commits 495fc58, c15e8fa, 455eb0b and ae99d03), which release 1.2's
+first layout (run 13, ``runs/12_release_1_2.rst``) did not have. The detailed
 route ran at 12 threads, the other flow steps at 8, and ``signoff run`` at 12 beside the
 project's checks. ``signoff run --release`` followed in the same clone once the record was
 committed there.

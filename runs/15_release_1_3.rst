@@ -1,10 +1,10 @@
-Run 15: release 1.3, issue 31's mends laid out and signed off
-==============================================================
+Run 15: release 1.3, the mends at a cut and at an AHB reset laid out and signed off
+===================================================================================
 
 Run 15 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of 52ea0c8 with an empty
 build folder, an empty HOME, the locked limits beside the clone and ``signoff`` 1.6d, on the
 machine of runs 12 to 14 (15 cores, 48 GB and a 40 GB swap file). It lays out the RTL with
-the two mends of issue 31 (ff71bb8, the packer's pending bytes at a cut, and 52ea0c8, the
+the two mends of release 1.3 (ff71bb8, the packer's pending bytes at a cut, and 52ea0c8, the
 symbols in flight at an AHB reset). The detailed route ran at 12 threads, the other flow steps
 at 8, and ``signoff run`` at 12 beside the project's checks. ``signoff run --release``
 followed in the same clone once the record was committed there.

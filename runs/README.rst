@@ -138,7 +138,7 @@ standard cells without macros (the eight macros add 18,443 um2).
      - 6,449 hold buffers after the tree, 515 at global routing
    * - 13
      - 1f2df03 (clean clone, ``make signoff``), views at 2743e4a; release 1.2's first layout,
-       not signed off, of the RTL before issue 25's mends
+       not signed off, of the RTL before its four port mends
      - detailed routing uncapped, ECO with 11 swaps and no routing, GDS, views, the project's
        checks (8 of 8), ``signoff run --record``: 28 classes pass, ``routing`` fails on one
        Corner_Spacing marker; core_clk 332.0 ps at SS
@@ -151,7 +151,7 @@ standard cells without macros (the eight macros add 18,443 um2).
    * - 14
      - 194f13f (clean clone, ``make signoff``), views and record at 648e35e and 7cf4801;
        release 1.2
-     - the RTL with issue 25's mends at 54.2% utilization; detailed routing uncapped (0
+     - the RTL with the four port mends at 54.2% utilization; detailed routing uncapped (0
        violations after pass 7), ECO with 6 swaps and no routing, GDS, views, the project's
        checks (8 of 8), ``signoff run --record``: SIGNOFF PASS; core_clk 333.9 ps at SS
      - +22.5
@@ -163,8 +163,8 @@ standard cells without macros (the eight macros add 18,443 um2).
    * - 15
      - 52ea0c8 (clean clone, ``make signoff``), views and record at d4f134a and 8772ce1;
        release 1.3
-     - the RTL with issue 31's mends; detailed routing uncapped (0 violations after pass 6),
-       ECO with 5 swaps and no routing, GDS, views, the project's checks (8 of 8), ``signoff
+     - the RTL with the mends at a cut and at an AHB reset; detailed routing uncapped (0
+       violations after pass 6), ECO with 5 swaps and no routing, GDS, views, the project's checks (8 of 8), ``signoff
        run --record``: SIGNOFF PASS; core_clk 340.9 ps at SS
      - +6.9
      - 0
