@@ -166,8 +166,12 @@ at cycle ``floor(k * 32 * 9375 / 4096)``) or one sample a cycle.
        meanwhile. That message ends at its stated length, the symbol's other three are
        dropped and the second symbol is sent bit-exact. This is repeated with ``tready`` low
        from the last 5 beats, and every PRB of that message is then either data or a zero PRB.
-     - Overrun (also with a message's last beats held), Concurrent requests (``tready`` low
-       for any length), Descriptor banks (no bank)
+       It is repeated twice more with ``tready`` low from the last 2 beats and from the last
+       beat. The packer has then taken the header of the symbol's second message behind the
+       held beats, and that message is dropped at the cut, with nothing of it sent, and the
+       second symbol's first message takes its sequence number.
+     - Overrun (also with a message's last beats held, and with a later message held behind
+       them), Concurrent requests (``tready`` low for any length), Descriptor banks (no bank)
    * - ``backpressure``
      - Five symbols at one sample a cycle with random ``tready`` (35% to 78% high, held for 1
        to 40 cycles). Bit-exact. After a core reset, seven symbols at the carrier's pace with
@@ -474,8 +478,10 @@ drawn over all modules and 17 of the 20 drawn in control logic, above the bars o
 Two mutants of the first draw and one of the second were proved equivalent and redrawn. The
 survivors are 3, 25, 101, 103 and 107. The same check in run 15's sign-off, on the case files
 with the rounds of release 1.3 in ``ahb``, ``overrun`` and ``ahb_reset``, gave the same five
-survivors. The traces and probes below were taken on the case files before those rounds and
-were not repeated on them.
+survivors. So did ``signoff run signoff/ulfe.toml --only mutants -j 8`` on the case files
+with the two rounds of ``overrun`` for the packer's count (`The packer's message count`_),
+28 of 30 and 17 of 20 caught. The traces and probes below were taken on the case files
+before the rounds of release 1.3 and were not repeated on them.
 
 Mutants 3 and 25 are the same mutations as the earlier survivors 2 and 25, and 103 is the
 earlier 104. Mutants 101 and 107 are new and lie in the walk and in the run logic of the
@@ -531,7 +537,7 @@ below ``ULFE_SCRATCH``, which may lie outside the repository or in its ``build``
 applies the patches. It then builds the bench with Verilator from the project's own files
 (the RTL, its macro models, the cell models in ``tb/cells`` and the testbench), with the RTL's
 own assertions on, and runs it. This is a build of its own, not sign-off's. Each command below
-printed ``BENCH PASS`` in all twelve runs, and no assertion fired. For the comparison, a
+but the last printed ``BENCH PASS`` in all twelve runs, and no assertion fired. For the comparison, a
 scratch copy of each top, not kept in the tree, also printed every stream handshake and every
 change of ``ahb_hreadyout``, ``ahb_hresp`` and ``ahb_irq``, and each mutant's trace was
 compared with the unchanged RTL's.
@@ -554,6 +560,32 @@ compared with the unchanged RTL's.
      - 12 of 12 ``BENCH PASS``, not caught
    * - ``tests/mutants/run.sh m107 tests/mutants/m107_second_pending.patch``
      - 12 of 12 ``BENCH PASS``, not caught
+   * - ``tests/mutants/run.sh packer tests/mutants/packer_messages_kept.patch``
+     - 11 of 12 ``BENCH PASS``; ``overrun`` fails (`The packer's message count`_), caught
+
+The rows of mutants 3 to 107 were run on the case files before the rounds of release 1.3
+and before the two rounds of ``overrun`` below, and were not run again. The rows of the
+unchanged RTL and of the packer's count were run on the present case files.
+
+The packer's message count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fault outside sign-off's draw, the update of ``messages`` at ``rtl/ulfe_packer.sv:125``
+removed (``tests/mutants/packer_messages_kept.patch``), passed every run up to commit
+558b30c. The count then stays 0, so a cut never finds a later message held: the packer
+neither drops it nor uses its sequence number again, and goes on taking its items to its
+last one. No run cut a symbol in that state. The held tails of ``overrun`` and ``ahb`` held
+4 to 8 beats, so the message's last bytes still waited in the pending bytes, behind which the
+packer takes no item. The two rounds of ``overrun`` with the last 2 beats and the last beat
+held cut in that state. With the fault the run fails at the first of them with ``message 14
+(seq 1) byte 5: got 21, expected 30``: the cut symbol's second message (eAxC ID 0x0821) is
+sent where the second symbol's first (0x0830) is due. A scratch case set holding only the
+round with the last beat held, not kept, failed at the same message, so each round catches
+the fault alone. A scratch copy of the packer that printed its state at each cut, also not
+kept, counted two messages at both cuts and one at the three earlier ones. With 2 beats held
+the message's last beat waits in the spare beat and the later header in the pending bytes;
+with 1 beat held the last beat is offered and the spare beat holds the later message's first
+beat. The pending bytes and the spare beat are thus each dropped once.
 
 Equivalent survivors
 ~~~~~~~~~~~~~~~~~~~~
@@ -701,7 +733,11 @@ last write, and the reset's delay after a symbol's last sample with the strobe's
 ways each. Other pairs, such as 3,000 kept samples with the strobe at 112 cycles or a reset
 1,000 cycles after the last sample with the strobe at 112 cycles, are not run. A cut of a
 two-PRB message across an overrun is not run with random ``tready``, and no run covers
-``PRACH_BRANCHES`` 2, since the bench is built with the block's default of 1.
+``PRACH_BRANCHES`` 2, since the bench is built with the block's default of 1. No run cuts a
+symbol in the cycles after the packer has taken a message's header onto an idle stream and
+before its first beat is offered, where the header is dropped and its sequence number used
+again; the bench cannot aim at those cycles. A later message held behind an AHB reset's cut
+is not run either: the held tails of ``ahb`` hold 4 to 8 beats.
 
 A bank that the core took on its own after a reset would show only when a symbol of that
 bank has its turn. This is checked after a core reset alone (``core_reset``, count 29). A copy

@@ -1333,7 +1333,9 @@ def run_overrun():
     case.read(STATUS)
     case.read(BANK)
     held_tail_overrun(case)
-    held_tail_overrun(case, PACKED_TAIL_BEATS)
+    # with the last 2 beats or the last one held, the packer holds the next message's start at the cut
+    for held in (PACKED_TAIL_BEATS, 2, 1):
+        held_tail_overrun(case, held)
     case.end()
     return case
 

@@ -1,6 +1,6 @@
 #!/bin/bash
-# Bench runs on a scratch copy of rtl/ with mutant patches applied, for the survivors'
-# by-hand results in the Verification document. The bench is built from the project's own
+# Bench runs on a scratch copy of rtl/ with mutant patches applied, for the by-hand results
+# of the survivors and of the packer's count fault in the Verification document. The bench is built from the project's own
 # files (rtl/, its macro models, tb/cells and tb/) with the RTL's assertions on; this is not
 # sign-off's bench build.
 #   tests/mutants/run.sh NAME [PATCH...]
