@@ -574,10 +574,13 @@ A fault outside sign-off's draw, the update of ``messages`` at ``rtl/ulfe_packer
 removed (``tests/mutants/packer_messages_kept.patch``), passed every run up to commit
 558b30c. The count then stays 0, so a cut never finds a later message held: the packer
 neither drops it nor uses its sequence number again, and goes on taking its items to its
-last one. No run cut a symbol in that state. The held tails of ``overrun`` and ``ahb`` held
-4 to 8 beats, so the message's last bytes still waited in the pending bytes, behind which the
-packer takes no item. The two rounds of ``overrun`` with the last 2 beats and the last beat
-held cut in that state. With the fault the run fails at the first of them with ``message 14
+last one. With ``tests/mutants/run.sh``, ``overrun`` on the case files of 558b30c passed
+with it, as did the eleven other runs, whose case files are unchanged. The held tails of
+``overrun`` and ``ahb`` there hold 4 to 8 beats, and the packer takes no item behind a
+message's last bytes while they wait in the pending bytes, so no later message is held at
+those cuts. A probe (below) saw this at the three earlier cuts of ``overrun``; the cuts of
+``ahb`` were not probed. The two rounds of ``overrun`` with the last 2 beats and the last
+beat held cut in that state. With the fault the run fails at the first of them with ``message 14
 (seq 1) byte 5: got 21, expected 30``: the cut symbol's second message (eAxC ID 0x0821) is
 sent where the second symbol's first (0x0830) is due. A scratch case set holding only the
 round with the last beat held, not kept, failed at the same message, so each round catches
